@@ -1,0 +1,65 @@
+TOP_BUILD := build/top_rtl/tests
+VERILATOR ?= verilator
+TOP_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+
+HOST_RTL := rtl/hdm_pkg.sv rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_test_access.sv \
+	rtl/hdm_ahb_slave.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv
+INPUT_RTL := rtl/hdm_pkg.sv rtl/hdm_gate_seq.sv rtl/hdm_record_fifo.sv rtl/hdm_input_dist.sv
+MERGE_RTL := rtl/hdm_pkg.sv rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv
+
+# each run is bench:name:plusargs, with commas between plusargs
+TOP_RUNS := host_port:reset: \
+	input_dist:latency0:+latency=0 \
+	input_dist:latency100:+latency=100 \
+	input_dist:latency300:+latency=300 \
+	input_dist:latency448:+latency=448 \
+	input_dist:short:+latency=100,+malformed=short \
+	input_dist:long:+latency=300,+malformed=long \
+	result_merge:stream:
+
+# each of these must fail: a bad input or expectation for every kind of check
+TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:early \
+	host_port:phantom host_port:contents host_port:rdata host_port:error_shape \
+	host_port:okay_shape host_port:hang \
+	input_dist:early_align input_dist:periods input_dist:no_overflow input_dist:orphan_strobe \
+	input_dist:late_pulse input_dist:row input_dist:tready \
+	result_merge:order result_merge:credits result_merge:no_abort result_merge:hold
+
+run_name = $(word 1,$(subst :, ,$(1)))_$(word 2,$(subst :, ,$(1)))
+run_bench = $(word 1,$(subst :, ,$(1)))
+run_args = $(subst $(comma), ,$(word 3,$(subst :, ,$(1))))
+comma := ,
+
+TOP_LOGS := $(foreach run,$(TOP_RUNS),$(TOP_BUILD)/$(call run_name,$(run)).log)
+FAULT_LOGS := $(foreach run,$(TOP_FAULTS),$(TOP_BUILD)/fault_$(subst :,_,$(run)).log)
+
+.PHONY: top-tests top-faults
+top-tests: $(TOP_LOGS)
+	@for log in $(TOP_LOGS); do \
+	  if tail -n 1 $$log | grep -q "^TEST PASS"; then echo "pass $$log"; else echo "FAIL $$log"; fi; \
+	done | awk '{ print } /^pass/ { p++ } /^FAIL/ { f++ } END { printf "%d passed, %d failed\n", p, f; exit (f > 0) }'
+
+top-faults: $(FAULT_LOGS)
+	@for log in $(FAULT_LOGS); do \
+	  if grep -q "^TEST FAIL" $$log; then echo "pass $$log"; else echo "FAIL $$log"; fi; \
+	done | awk '{ print } /^pass/ { p++ } /^FAIL/ { f++ } END { printf "%d passed, %d failed\n", p, f; exit (f > 0) }'
+
+$(TOP_BUILD)/host_port/Vtb: $(HOST_RTL) tests/top/tb_host_port.sv
+$(TOP_BUILD)/input_dist/Vtb: $(INPUT_RTL) tests/top/tb_input_dist.sv
+$(TOP_BUILD)/result_merge/Vtb: $(MERGE_RTL) tests/top/tb_result_merge.sv
+
+$(TOP_BUILD)/%/Vtb:
+	@mkdir -p $(dir $@)
+	$(VERILATOR) $(TOP_FLAGS) --top-module tb_$* --Mdir $(dir $@) -o Vtb $^ > $(dir $@)build.log 2>&1
+
+define top_run
+$(TOP_BUILD)/$(call run_name,$(1)).log: $(TOP_BUILD)/$(call run_bench,$(1))/Vtb
+	-$$< $(call run_args,$(1)) 2>&1 | grep -v '^- ' > $$@
+endef
+$(foreach run,$(TOP_RUNS),$(eval $(call top_run,$(run))))
+
+define fault_run
+$(TOP_BUILD)/fault_$(subst :,_,$(1)).log: $(TOP_BUILD)/$(word 1,$(subst :, ,$(1)))/Vtb
+	-$$< +latency=100 +fault=$(word 2,$(subst :, ,$(1))) 2>&1 | grep -v '^- ' > $$@
+endef
+$(foreach run,$(TOP_FAULTS),$(eval $(call fault_run,$(run))))
