@@ -1,0 +1,87 @@
+{
+  "top": "hdm_slice",
+  "files": [
+    "rtl/hdm_pkg.sv",
+    "rtl/hdm_perm_hin.sv",
+    "rtl/hdm_perm_hout.sv",
+    "rtl/hdm_perm_pass.sv",
+    "rtl/hdm_bank_map.sv",
+    "rtl/hdm_bank_issue.sv",
+    "rtl/hdm_bank_steer.sv",
+    "rtl/hdm_bank_gather.sv",
+    "rtl/hdm_sram_bank.sv",
+    "rtl/hdm_accum_pair.sv",
+    "rtl/hdm_accum_sat.sv",
+    "rtl/hdm_butterfly_lane.sv",
+    "rtl/hdm_butterfly.sv",
+    "rtl/hdm_mbist_bank.sv",
+    "rtl/hdm_slice_readout.sv",
+    "rtl/hdm_slice_ctrl.sv",
+    "rtl/hdm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "hdm_tb",
+    "files": [
+      "rtl/hdm_sync.sv",
+      "rtl/hdm_reset_sync.sv",
+      "rtl/hdm_clock_gate.sv",
+      "rtl/hdm_iso_clamp.sv",
+      "rtl/hdm_test_access.sv",
+      "rtl/hdm_cmd_sync.sv",
+      "rtl/hdm_ahb_slave.sv",
+      "rtl/hdm_reg_file.sv",
+      "rtl/hdm_gate_seq.sv",
+      "rtl/hdm_record_fifo.sv",
+      "rtl/hdm_input_dist.sv",
+      "rtl/hdm_acq_ctrl.sv",
+      "rtl/hdm_result_fifo.sv",
+      "rtl/hdm_result_merge.sv",
+      "rtl/hdm_power_ctrl.sv",
+      "rtl/hdm_slice_band.sv",
+      "rtl/hdm_top.sv",
+      "tb/hdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hdm_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/hdm_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
