@@ -1,0 +1,33 @@
+# kit and views
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TOP_TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export TOP_CELL_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export TOP_CELL_LIB_SLOW = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export TOP_RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# slice abstract, from the slice's own flow
+TOP_SLICE_VIEWS ?= build/hdm_slice/abstract
+export TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/hdm_slice.lef
+export TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/hdm_slice_slow_1p08V_125C.lib
+
+# floorplan
+export TOP_ASPECT = 1.3
+export TOP_EDGE_MARGIN = 20
+export TOP_CHANNEL = 40
+export TOP_KEEPOUT = 350
+export TOP_CORRIDOR_MIN = 100
+
+# power grid
+export TOP_TM1_WIDTH = 2.2
+export TOP_TM1_PITCH = 75.6
+export TOP_TM2_WIDTH = 10
+export TOP_TM2_PITCH = 60
+
+# placement
+export TOP_PLACE_DENSITY = 0.35
+export TOP_SEED = 1
+
+# routing
+export TOP_MIN_LAYER = Metal2
+export TOP_MAX_LAYER = TopMetal1
+export TOP_THREADS = 4
