@@ -61,8 +61,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=peaks +seed=2",
+      "+test=sync +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=malformed +seed=5",
+      "+test=saturation +seed=6",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=power +seed=8",
+      "+test=bist +seed=9",
+      "+test=commands +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/hdm_model.py",

@@ -15,6 +15,7 @@ module hdm_ahb_slave (
   output logic [3:0]  launch_index,
   output logic        launch_write,
   input  logic        done,
+  input  logic        pending,
   input  logic [31:0] done_rdata
 );
 
@@ -71,8 +72,8 @@ module hdm_ahb_slave (
             state <= IDLE;
             ahb_readyout <= 1'b1;
             ahb_rdata <= launch_write ? '0 : done_rdata;
-          end else if (!core_live) begin
-            // the clk domain went into reset with the request in flight, so no answer will come
+          end else if (!pending) begin
+            // the crossing was in reset at the launch or went into reset since, so no answer will come
             state <= ERROR;
             ahb_resp <= 1'b1;
           end

@@ -6,6 +6,7 @@ module hdm_cmd_sync (
   input  logic        launch_write,
   input  logic [31:0] launch_wdata,
   output logic        done,
+  output logic        pending,
   output logic [31:0] done_rdata,
   input  logic        clk,
   input  logic        core_rst_n,
@@ -57,6 +58,9 @@ module hdm_cmd_sync (
   end
 
   assign done = ack_seen_host ^ ack_last;
+
+  // a request launched into a live crossing stays pending until its answer, and a reset of this half clears it
+  assign pending = request ^ ack_seen_host;
 
   // clk half
   hdm_sync u_request_sync (

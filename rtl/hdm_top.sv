@@ -49,6 +49,7 @@ module hdm_top (
   logic [3:0] launch_index;
   logic launch_write;
   logic done;
+  logic pending;
   logic [31:0] done_rdata;
   logic access;
   logic [3:0] access_index;
@@ -214,6 +215,7 @@ module hdm_top (
     .launch_index(launch_index),
     .launch_write(launch_write),
     .done(done),
+    .pending(pending),
     .done_rdata(done_rdata)
   );
 
@@ -225,6 +227,7 @@ module hdm_top (
     .launch_write(launch_write),
     .launch_wdata(ahb_wdata),
     .done(done),
+    .pending(pending),
     .done_rdata(done_rdata),
     .clk(clk),
     .core_rst_n(cross_core_rst_n),

@@ -42,6 +42,7 @@ module tb_host_port;
   logic [3:0] launch_index;
   logic launch_write;
   logic done;
+  logic pending;
   logic [31:0] done_rdata;
   logic access;
   logic [3:0] access_index;
@@ -77,13 +78,13 @@ module tb_host_port;
     .ahb_size(ahb_size), .ahb_ready(ahb_readyout),
     .ahb_rdata(ahb_rdata), .ahb_readyout(ahb_readyout), .ahb_resp(ahb_resp),
     .core_live(core_live), .launch(launch), .launch_index(launch_index), .launch_write(launch_write),
-    .done(done), .done_rdata(done_rdata)
+    .done(done), .pending(pending), .done_rdata(done_rdata)
   );
 
   hdm_cmd_sync u_cmd_sync (
     .hclk(hclk), .host_rst_n(cross_host_rst_n),
     .launch(launch), .launch_index(launch_index), .launch_write(launch_write), .launch_wdata(ahb_wdata),
-    .done(done), .done_rdata(done_rdata),
+    .done(done), .pending(pending), .done_rdata(done_rdata),
     .clk(clk), .core_rst_n(cross_core_rst_n),
     .access(access), .access_index(access_index), .access_write(access_write),
     .access_wdata(access_wdata), .access_rdata(access_rdata)
