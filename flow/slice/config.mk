@@ -1,0 +1,38 @@
+# layout settings of hdm_slice, by stage, in the stock flow's variable names
+
+# design and kit, the stock flow's copy of IHP SG13G2 that sign-off reads too
+slice_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
+slice_config += DESIGN_NAME=hdm_slice
+slice_config += PLATFORM=ihp-sg13g2
+slice_config += PLATFORM_DIR=$(slice_platform)
+slice_config += TECH_LEF=$(slice_platform)/lef/sg13g2_tech.lef
+slice_config += SC_LEF=$(slice_platform)/lef/sg13g2_stdcell.lef
+slice_config += ADDITIONAL_LEFS=$(slice_platform)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+slice_config += SLOW_LIB_FILES="$(slice_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(slice_platform)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
+slice_config += FAST_LIB_FILES="$(slice_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(slice_platform)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib"
+slice_config += SDC_FILE=constraints/hdm_slice_func.sdc
+slice_config += PLACE_SITE=CoreSite
+slice_config += DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1"
+
+# floorplan
+slice_config += CORE_UTILIZATION=53
+slice_config += CORE_MARGIN=4.8
+slice_config += MACRO_PLACE_HALO="2.4 2.4"
+slice_config += TIEHI_CELL_AND_PORT="sg13g2_tiehi L_HI"
+slice_config += TIELO_CELL_AND_PORT="sg13g2_tielo L_LO"
+
+# placement
+slice_config += PLACE_DENSITY=0.62
+slice_config += OR_SEED=1
+slice_config += SETUP_SLACK_MARGIN=0.05
+
+# routing
+slice_config += MIN_ROUTING_LAYER=Metal2
+slice_config += MAX_ROUTING_LAYER=Metal5
+slice_config += GRT_ADJUST_METAL2=0.5
+slice_config += GRT_ADJUST_METAL3=0.4
+slice_config += GRT_ADJUST_UPPER=0.15
+
+# floorplan and scan checks
+slice_config += CHECK_UTILIZATION_TOLERANCE=1.5
+slice_config += CHECK_CAPTURE_DISTANCE=40
