@@ -1,0 +1,40 @@
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+SIGNOFF_JOBS ?= 8
+export PDK_ROOT FLOW_HOME
+
+.PHONY: all ci unit function layout-ci early model-check
+
+all: slice-grt top-grt
+
+include tools/tools.mk
+include flow/slice/slice.mk
+include flow/top/top.mk
+include tests/slice/slice_tests.mk
+include tests/top/top_tests.mk
+include tb/bench.mk
+
+# reference model against the direct inverse
+model-check:
+	python3 model/hdm_model.py --selftest
+
+# unit runs of the slice and the top's host port, input distribution and merge
+unit: model-check slice-tests top-tests
+
+# sign-off groups that need only the sources, each level in its own folder
+function:
+	signoff lock
+	signoff run signoff/hdm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/hdm_slice_function
+	signoff run signoff/hdm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/hdm_top_function
+
+# slice through global placement with its equivalence and floorplan checks, the top placed on the slice's abstract
+layout-ci: slice-ci top-place top-check
+
+# constraints and taps of each level before routing
+early: layout-ci
+	signoff run signoff/hdm_slice.toml --early $(SLICE_PD_DIR)/3_1_gpl.def --out build/ci/hdm_slice_early
+	signoff run signoff/hdm_top.toml --early $(TOP_PD_DIR)/3_place.def --out build/ci/hdm_top_early
+
+ci: unit function early
+	@echo "ci: every step passed"
