@@ -72,16 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=peaks +seed=2",
-      "+test=sync +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=malformed +seed=5",
-      "+test=saturation +seed=6",
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=peaks +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=sync +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=backpressure +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=malformed +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=saturation +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=power +seed=8",
-      "+test=bist +seed=9",
-      "+test=commands +seed=10"
+      "+test=power +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=bist +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=commands +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=test_mode +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

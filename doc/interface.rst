@@ -194,8 +194,9 @@ Power
 After ``rst_n`` the slices are off: their outputs are clamped to zero, every
 slice input is held low, their clocks are stopped and their resets asserted.
 ``STATUS.OFF_SAFE`` is then 1, and the board may switch the slice rail
-(``VDD_SW``) off or on. ``OFF_SAFE`` stays 1 until a ``POWER_UP`` command is
-accepted. The board must not switch the rail while ``OFF_SAFE`` is 0. A ``POWER_UP`` command waits for ``pwr_good`` (through a
+(``VDD_SW``) off or on. After a ``POWER_UP`` command, ``OFF_SAFE`` stays 1 until
+``pwr_good`` has been seen high, so the board may raise the rail after the
+command. The board must not switch the rail while ``OFF_SAFE`` is 0. A ``POWER_UP`` command waits for ``pwr_good`` (through a
 two-stage synchronizer), starts the slice clocks, holds the slice resets for 16
 cycles, releases them and then releases the clamps and input holds.
 ``STATUS.SLICES_ON`` is then 1. Each slice clears its frame memory (1,024
