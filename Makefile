@@ -14,6 +14,7 @@ include flow/top/top.mk
 include tests/slice/slice_tests.mk
 include tests/top/top_tests.mk
 include tb/bench.mk
+include tests/netlist/netlist.mk
 
 # reference model against the direct inverse
 model-check:
