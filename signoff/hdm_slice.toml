@@ -34,3 +34,20 @@ load_ff = 10.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched by location after the first global placement"
+
+# the kit's SRAM view gives A_DOUT a capacitance limit of 6.4e-14 pF, which no
+# wire meets. Its delay tables end at 0.064 pF, the limit that was meant.
+[[timing.macro_pin]]
+name = ["g_bank*.u_sram.u_macro/A_DOUT*"]
+reason = "The SRAM view gives A_DOUT a capacitance limit of 6.4e-14 pF, below any wire, while its delay tables end at 0.064 pF. Each read pin drives one capture flop beside it, at most 7 fF in all."
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The reset bypass for scan lies in the top's test access, so the slice reads nothing from its own test_mode port. The port is kept because the interface lists it."

@@ -26,12 +26,31 @@ slice_config += PLACE_DENSITY=0.62
 slice_config += OR_SEED=1
 slice_config += SETUP_SLACK_MARGIN=0.05
 
+# clock tree
+slice_config += CTS_ROOT_BUFFER=sg13g2_buf_16
+slice_config += CTS_DELAY_BUFFER=sg13g2_buf_2
+slice_config += CTS_DELAY_STAGE=0.12
+slice_config += CTS_MACRO_EARLY=1.0
+slice_config += CTS_CLUSTER_SIZE=8
+slice_config += CTS_CLUSTER_DIAMETER=60
+slice_config += CTS_MAX_SKEW=0.15
+slice_config += CTS_MAX_SLEW=0.2
+slice_config += HOLD_SLACK_MARGIN=0.1
+
 # routing
 slice_config += MIN_ROUTING_LAYER=Metal2
 slice_config += MAX_ROUTING_LAYER=Metal5
 slice_config += GRT_ADJUST_METAL2=0.5
-slice_config += GRT_ADJUST_METAL3=0.4
-slice_config += GRT_ADJUST_UPPER=0.15
+slice_config += GRT_ADJUST_METAL3=0.15
+slice_config += GRT_ADJUST_UPPER=0.1
+slice_config += DIODE_CELL=sg13g2_antennanp
+slice_config += ANTENNA_RATIO_MARGIN=30
+slice_config += FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+
+# repair on extracted parasitics
+slice_config += ECO_SLEW_MARGIN=20
+slice_config += ECO_CAP_MARGIN=20
+slice_config += ECO_CLOCK_SLEW=0.2
 
 # floorplan and scan checks
 slice_config += CHECK_UTILIZATION_TOLERANCE=1.5

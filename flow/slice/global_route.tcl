@@ -1,7 +1,10 @@
 source flow/common/kit.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-open_stage $results/3_place.odb
+set ::clock_tree_built 1
+open_stage $results/4_cts.odb
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
 
 # room on each layer left to the global router. Metal2 and Metal3 carry the
@@ -23,11 +26,25 @@ foreach inst [$block getInsts] {
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# antenna diodes where the global routes break the ratio, with a margin for
+# the detailed routes, then repair on global-route parasitics. Both are
+# edits of one incremental session.
+global_route -start_incremental
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_connect
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 report_worst_slack -max -digits 3
 report_tns -digits 3
+report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $reports/grt_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/grt_hold_ends.rpt
 report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $reports/grt_setup_worst.rpt
 report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -digits 3 > $reports/grt_sram_read.rpt
 
-write_db $results/4_grt.odb
-write_guides $results/4_grt.guide
+write_db $results/5_1_grt.odb

@@ -8,15 +8,20 @@ slice_stamp = mkdir -p $(@D) $(SLICE_PD_DIR)/reports && \
     { echo $(slice_config) $^; cat $(filter-out FORCE,$^); } | sha256sum > $@.tmp && \
     { cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@; }
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-grt slice-ci slice-pictures FORCE
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final slice-views slice-clocks slice-signoff slice-ci slice-pictures FORCE
 FORCE:
 
 slice-synth: $(SLICE_PD_DIR)/synth.v
 slice-floorplan: $(SLICE_PD_DIR)/2_floorplan.odb
 slice-gpl: $(SLICE_PD_DIR)/3_1_gpl.odb
 slice-place: $(SLICE_PD_DIR)/3_place.odb
-slice-grt: $(SLICE_PD_DIR)/4_grt.odb
-slice-pictures: $(SLICE_PD_DIR)/3_1_gpl.png $(SLICE_PD_DIR)/3_place.png
+slice-cts: $(SLICE_PD_DIR)/4_cts.odb
+slice-grt: $(SLICE_PD_DIR)/5_1_grt.odb
+slice-route: $(SLICE_PD_DIR)/5_3_fill.odb
+slice-final: $(SLICE_PD_DIR)/final.gds $(SLICE_PD_DIR)/final.v $(SLICE_PD_DIR)/final.spef
+slice-views: $(SLICE_PD_DIR)/views/hdm_slice.lef
+slice-clocks: $(SLICE_PD_DIR)/reports/check_clocks.rpt
+slice-pictures: $(SLICE_PD_DIR)/3_1_gpl.png $(SLICE_PD_DIR)/3_place.png $(SLICE_PD_DIR)/final.png
 slice-ci: $(SLICE_PD_DIR)/3_1_gpl.def $(SLICE_PD_DIR)/reports/check_floorplan.rpt $(SLICE_PD_DIR)/equivalence/passed
 
 # synthesis
@@ -54,13 +59,87 @@ $(SLICE_PD_DIR)/3_place.odb: $(SLICE_PD_DIR)/3_place.stamp
 
 $(SLICE_PD_DIR)/3_place.def: $(SLICE_PD_DIR)/3_place.odb ;
 
-# global route
-$(SLICE_PD_DIR)/4_grt.stamp: $(SLICE_PD_DIR)/3_place.odb flow/slice/global_route.tcl flow/common/kit.tcl \
+# clock tree, post-tree repair and detailed placement
+$(SLICE_PD_DIR)/4_cts.stamp: $(SLICE_PD_DIR)/3_place.odb flow/slice/cts.tcl flow/common/kit.tcl \
     constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
-$(SLICE_PD_DIR)/4_grt.odb: $(SLICE_PD_DIR)/4_grt.stamp
-	$(slice_env) $(call layout,$(SLICE_PD_DIR)/4_grt.log,flow/slice/global_route.tcl)
+$(SLICE_PD_DIR)/4_cts.odb: $(SLICE_PD_DIR)/4_cts.stamp
+	$(slice_env) $(call layout,$(SLICE_PD_DIR)/4_cts.log,flow/slice/cts.tcl)
+
+# global route
+$(SLICE_PD_DIR)/5_1_grt.stamp: $(SLICE_PD_DIR)/4_cts.odb flow/slice/global_route.tcl flow/common/kit.tcl \
+    constraints/hdm_slice_func.sdc FORCE
+	@$(slice_stamp)
+
+$(SLICE_PD_DIR)/5_1_grt.odb: $(SLICE_PD_DIR)/5_1_grt.stamp
+	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_1_grt.log,flow/slice/global_route.tcl)
+
+# detailed route, antenna check and fill
+$(SLICE_PD_DIR)/5_3_fill.stamp: $(SLICE_PD_DIR)/5_1_grt.odb flow/slice/route.tcl flow/common/kit.tcl \
+    constraints/hdm_slice_func.sdc FORCE
+	@$(slice_stamp)
+
+$(SLICE_PD_DIR)/5_3_fill.odb: $(SLICE_PD_DIR)/5_3_fill.stamp
+	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_3_fill.log,flow/slice/route.tcl)
+
+# repair on extracted parasitics, as an incremental route of the filled layout
+$(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb flow/slice/eco.tcl flow/common/kit.tcl \
+    constraints/hdm_slice_func.sdc FORCE
+	@$(slice_stamp)
+
+$(SLICE_PD_DIR)/5_4_eco.odb: $(SLICE_PD_DIR)/5_4_eco.stamp
+	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_4_eco.log,flow/slice/eco.tcl)
+
+# final reports, DEF, netlist and parasitics, and the GDS with the kit's cells and SRAMs
+$(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl flow/common/kit.tcl \
+    constraints/hdm_slice_func.sdc FORCE
+	@$(slice_stamp)
+
+$(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.v $(SLICE_PD_DIR)/final.spef &: $(SLICE_PD_DIR)/final.stamp
+	$(slice_env) $(call layout,$(SLICE_PD_DIR)/6_final.log,flow/slice/final.tcl)
+
+$(SLICE_PD_DIR)/final.gds: $(SLICE_PD_DIR)/final.def flow/slice/merge_gds.py
+	$(slice_env) python3 flow/slice/merge_gds.py $< $@.tmp > $(SLICE_PD_DIR)/final_gds.log 2>&1 \
+	    || { tail -20 $(SLICE_PD_DIR)/final_gds.log; exit 1; }
+	mv $@.tmp $@
+	cat $(SLICE_PD_DIR)/final_gds.log
+
+# abstract views for the top, one session a corner
+slice_view_dir = $(SLICE_PD_DIR)/views
+slice_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+slice_view_libs = $(slice_platform)/lib/sg13g2_stdcell_$(1).lib \
+    $(slice_platform)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(subst m40C,m55C,$(1)).lib
+
+$(slice_view_dir)/hdm_slice_views.sdc: constraints/hdm_slice_func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(slice_view_dir)/hdm_slice.lef $(foreach corner,$(slice_corners),$(slice_view_dir)/hdm_slice_$(corner).lib) &: \
+    $(SLICE_PD_DIR)/final.spef $(slice_view_dir)/hdm_slice_views.sdc flow/slice/views.tcl
+	$(foreach corner,$(slice_corners),$(slice_env) VIEW_CORNER=$(corner) VIEW_DIR=$(slice_view_dir) \
+	    VIEW_SDC=$(slice_view_dir)/hdm_slice_views.sdc VIEW_LIBS="$(call slice_view_libs,$(corner))" \
+	    $(call layout,$(slice_view_dir)/$(corner).log,flow/slice/views.tcl) && ) true
+
+# clock tree of the final layout at every corner and mode: slew against the
+# constraints' clock-path limit, insertion delay, skew and each SRAM's branch
+slice_modes = func shift
+$(SLICE_PD_DIR)/reports/check_clocks.rpt: $(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.spef flow/check_clocks.tcl \
+    constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc
+	rm -f $@.tmp
+	$(foreach mode,$(slice_modes),$(foreach corner,$(slice_corners),$(slice_env) CHECK_DEF=$(SLICE_PD_DIR)/final.def \
+	    CHECK_SPEF=$(SLICE_PD_DIR)/final.spef CHECK_SDC=constraints/hdm_slice_$(mode).sdc CHECK_MODE=$(mode) \
+	    CHECK_CORNER=$(corner) CHECK_LIBS="$(call slice_view_libs,$(corner))" \
+	    openroad -no_splash -exit flow/check_clocks.tcl 2>&1 | grep -v -E '^\[(INFO|WARNING)' >> $@.tmp;))
+	! grep -q '^FAIL' $@.tmp || { grep '^FAIL' $@.tmp; exit 1; }
+	test $$(grep -c ': 0 failed$$' $@.tmp) -eq $(words $(foreach mode,$(slice_modes),$(slice_corners))) \
+	    || { echo "check_clocks: a corner or mode did not finish"; exit 1; }
+	mv $@.tmp $@
+	grep -E 'insertion|u_macro clock|failed' $@ | head -20
+
+# whole sign-off of the slice, after its own clock check
+slice-signoff: $(SLICE_PD_DIR)/final.gds $(SLICE_PD_DIR)/views/hdm_slice.lef $(SLICE_PD_DIR)/reports/check_clocks.rpt
+	signoff run signoff/hdm_slice.toml -j $(SIGNOFF_JOBS)
 
 # CI: the placed slice against its floorplan and scan targets, and the netlist against the RTL
 $(SLICE_PD_DIR)/reports/check_floorplan.rpt: $(SLICE_PD_DIR)/3_1_gpl.odb flow/check_floorplan.tcl flow/common/scan.tcl \

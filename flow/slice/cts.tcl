@@ -1,0 +1,257 @@
+source flow/common/kit.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+open_stage $results/3_place.odb
+set block [ord::get_db_block]
+
+# the flow times scan shift at the functional period, so that the chains get
+# their hold repair here. Sign-off's modes hold both ports by case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# each SRAM's clock pins and the registers at its pins form a branch of their
+# own, a tap, and the rest of the registers a fifth. The macro column is
+# symmetric about the middle of the logic region, so the taps are driven from
+# a root there, and the port's long wire up from the south edge is common to
+# all sinks. Clock wires reach the outer banks' channels only through the
+# side margins, which the tree builder leaves unbalanced by about 0.6 ns, so
+# the taps are built apart and evened out by buffers ahead of the earlier ones.
+proc bank_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[[$load getMTerm] getName] eq "D"} { dict set found [[$load getInst] getName] [$load getInst] }
+            }
+        } elseif {[$iterm isInputSignal]} {
+            set register [bank_driver $net 3]
+            if {$register ne ""} { dict set found [$register getName] $register }
+        }
+    }
+    dict values $found
+}
+
+# the register behind a macro input, through the buffers of earlier repairs
+proc bank_driver {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} { return $inst }
+        if {$depth == 0 || ![regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} { return "" }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { return [bank_driver [$input getNet] [expr {$depth - 1}]] }
+        }
+    }
+    return ""
+}
+
+proc clock_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+proc center {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# root and taps
+set core [$block getCoreArea]
+set macros {}
+set edges {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros [list [$inst getName] $inst]
+    lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+set macros [lmap entry [lsort -dictionary -index 0 $macros] {lindex $entry 1}]
+set edges [lsort -integer $edges]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([lindex $edges 3] + [lindex $edges 4]) / 2}]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+
+set clock_net [[$block findBTerm clk] getNet]
+set root_net [clock_buffer clock_root $buffer_master $clock_net $middle_x $middle_y]
+set taps {}
+set bank 0
+foreach macro $macros {
+    set registers [bank_registers $macro]
+    set net [clock_buffer clock_tap_bank$bank $buffer_master $root_net {*}[center $registers]]
+    foreach inst $registers {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$macro findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set taps [$net getName] $macro
+    puts "[$macro getName]: [llength $registers] registers on [$net getName]"
+    incr bank
+}
+set logic_net [clock_buffer clock_tap_logic $buffer_master $root_net $middle_x $middle_y]
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] eq [$block findInst clock_root_buffer]} continue
+    $iterm disconnect
+    $iterm connect $logic_net
+}
+global_connect
+detailed_placement
+
+# IHP's fanout limit of 8 holds on clock nets too, at the roots of the taps
+# as well as at the leaves
+set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
+set tap_nets [concat [dict keys $taps] clock_tap_logic]
+clock_tree_synthesis -clk_nets [concat clk clock_root $tap_nets] \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# mean latency of each tap's registers at the slow corner
+proc tap_latency {net_name} {
+    set total 0.0
+    set count 0
+    set queue [list [[ord::get_db_block] findNet $net_name]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+                incr count
+            }
+        }
+    }
+    expr {$total / $count}
+}
+
+# buffers ahead of the earlier taps, placed beside the tap's own buffer
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set added 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set means {}
+    foreach name $tap_nets {
+        dict set means $name [tap_latency $name]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "tap latencies: [dict map {name mean} $means {format %.3f $mean}]"
+    set changed 0
+    dict for {name mean} $means {
+        set stages [expr {int(round(($latest - $mean) / $::env(CTS_DELAY_STAGE)))}]
+        if {$stages < 1} continue
+        set tap_buffer [$block findInst ${name}_buffer]
+        set location [$tap_buffer getLocation]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set input [[$tap_buffer findITerm A] getNet]
+            [$tap_buffer findITerm A] disconnect
+            set net [clock_buffer ${name}_delay_$added $delay_master $input {*}$location]
+            [$tap_buffer findITerm A] connect $net
+            incr added
+        }
+        incr changed
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "$added buffers even out the taps"
+
+# each SRAM is clocked near the root of its own branch, from the net of its
+# tap or of a buffer ahead of the tap that serves no other branch, and runs
+# ahead of the registers at its pins by about CTS_MACRO_EARLY. Its input hold
+# reaches 1.06 ns at the slow corner, and the early clock pays that back
+# instead of delay cells in the crowded pin channels, while it adds to the
+# read path's margin. The address and data setup have about 8 ns to spare.
+proc output_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        }
+    }
+}
+dict for {name macro} $taps {
+    set target [expr {[tap_latency $name] - $::env(CTS_MACRO_EARLY)}]
+    set net [$block findNet $name]
+    while {[output_arrival $net] > $target} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} break
+        set input [[$driver findITerm A] getNet]
+        if {[llength [$input getITerms]] > 2} break
+        set net $input
+    }
+    # a buffer at the clock pin keeps the long wire from the tap's trunk off
+    # the macro's own pin, whose slew limit is 0.595 ns
+    set pin [[$macro findITerm A_CLK] getBBox]
+    set box [$macro getBBox]
+    set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin] - [$buffer_master getHeight]}]
+    set sram_net [clock_buffer ${name}_sram $buffer_master $net [$pin xMin] $y]
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$macro findITerm $pin]
+        $iterm disconnect
+        $iterm connect $sram_net
+    }
+    puts "[$macro getName] clocked from [$net getName]"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+# repair against the built tree
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_connect
+check_placement
+estimate_parasitics -placement
+
+# reports
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+report_clock_skew -digits 3 > $reports/cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $reports/cts_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/cts_hold_ends.rpt
+report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $reports/cts_setup_worst.rpt
+report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $reports/cts_hold_worst.rpt
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -digits 3 > $reports/cts_sram_read.rpt
+
+write_db $results/4_cts.odb
