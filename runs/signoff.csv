@@ -1,0 +1,19 @@
+name,figure,value
+hdm_slice,bench_butterfly_lanes,1
+hdm_slice,bench_frame_cycles,36913
+hdm_slice,bench_gate_latency_cycles,2
+hdm_slice,bench_spectrum_cycles,64
+hdm_slice,bench_transform_from_ns,179651
+hdm_slice,bench_transform_to_ns,456457
+hdm_slice,cell_area_um2,186029
+hdm_slice,core_area_um2,2.31373e+06
+hdm_slice,die_area_um2,2.35037e+06
+hdm_slice,excepted_endpoints,0
+hdm_slice,exceptions,4
+hdm_slice,hold_slack_ns,0.091688
+hdm_slice,period_ns,9.615
+hdm_slice,power_mw,19.3537
+hdm_slice,setup_slack_ns,0.884969
+hdm_slice,synth_cells,6423
+hdm_slice,timed_endpoints,12364
+hdm_slice,wire_length_um,1.34544e+06
