@@ -20,6 +20,46 @@ proc box_um {box} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
+# Routed signal wires, read from the DEF itself because OpenROAD's Tcl has no
+# way through a net's wire. Each segment or via point becomes {net layer x0 y0 x1 y1}
+# in microns, grown on every side by half the layer's wire width.
+proc routed_segments {path} {
+    set segments {}
+    set file [open $path]
+    set in_nets 0
+    set net ""
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS } $line]} { set in_nets 1 }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set net [string map {\\ {}} $name]
+            continue
+        }
+        if {![regexp {(?:ROUTED|NEW) (\S+) (.*)} $line -> layer points]} continue
+        set x ""
+        set y ""
+        set previous {}
+        foreach {-> px py} [regexp -all -inline {\( ([-\d*]+) ([-\d*]+)(?: [-\d]+)? \)} $points] {
+            if {$px ne "*"} { set x $px }
+            if {$py ne "*"} { set y $py }
+            set point [list [um $x] [um $y]]
+            if {$previous eq ""} { set previous $point }
+            lassign $previous x0 y0
+            lassign $point x1 y1
+            set half [expr {[[$::tech findLayer $layer] getWidth] / 2.0 / $::dbu}]
+            lappend segments [list $net $layer [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+            set previous $point
+        }
+    }
+    close $file
+    return $segments
+}
+set segments [routed_segments $::env(TOP_CHECK_DEF)]
+
 # outline
 set die [box_um [$block getDieArea]]
 set width [lindex $die 2]
@@ -59,7 +99,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} continue
     if {[um [[$inst getBBox] yMin]] < $slice_bottom} continue
-    if {![regexp {^sg13g2_(buf|inv|antennanp|fill|decap)_?} $master]} { lappend stray "[$inst getName] ($master)" }
+    if {![regexp {^sg13g2_(buf|inv|dlygate|antennanp|fill|decap)} $master]} { lappend stray "[$inst getName] ($master)" }
 }
 verdict channel_cells [expr {[llength $stray] == 0}] \
     "[llength $stray] cells other than repeaters beside the slices[expr {[llength $stray] ? ", first [lindex $stray 0]" : ""}]"
@@ -108,19 +148,35 @@ foreach net [$block getNets] {
             if {[overlaps [box_um $box] $keepout]} { lappend intruders "[$net getName] on [$layer getName]" }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlaps [box_um $shape] $keepout]} { lappend intruders "[$net getName] wire" }
-        }
-    }
+}
+foreach segment $segments {
+    if {[overlaps [lrange $segment 2 5] $keepout]} { lappend intruders "[lindex $segment 0] wire" }
 }
 verdict keepout_empty [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] cells, rows or shapes inside[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
+    "[llength $intruders] cells, rows or shapes inside, of [llength [$block getInsts]] cells and [llength $segments] routed segments[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
 set under [lmap box $slice_boxes {expr {[overlaps $box $keepout] ? 1 : 0}}]
 verdict keepout_slices [expr {1 ni $under}] "overlap with slices $under"
 set corridor [expr {$slice_bottom - 350.0}]
 verdict corridor [expr {$corridor >= 100.0}] [format "%.2f um between the keep-out and slice 3" $corridor]
+
+# on a routed layout, every result wire that reaches the keep-out's columns does so inside the corridor
+set result_nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match m_axis_* [$bterm getName]]} { lappend result_nets [[$bterm getNet] getName] }
+}
+set routed_results {}
+set astray {}
+foreach segment $segments {
+    lassign $segment net layer x0 y0 x1 y1
+    if {$net ni $result_nets} continue
+    lappend routed_results $net
+    if {$x1 > $width - 350.0 && ($y0 < 350.0 || $y1 > $slice_bottom)} { lappend astray $net }
+}
+if {[llength $routed_results]} {
+    set astray [lsort -unique $astray]
+    verdict corridor_routes [expr {[llength $astray] == 0}] \
+        "[llength [lsort -unique $routed_results]] routed result nets, [llength $astray] outside the corridor east of x [format %.2f [expr {$width - 350.0}]][expr {[llength $astray] ? ", first [lindex $astray 0]" : ""}]"
+}
 
 # pin sides
 proc pin_side {bterm} {
@@ -164,13 +220,10 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} { lappend high [$net getName] }
-    }
+foreach segment $segments {
+    lassign $segment net layer
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level > $top_signal && [[$block findNet $net] getSigType] ni {POWER GROUND}} { lappend high $net }
 }
 verdict routing_layers [expr {[llength $high] == 0 && $::env(TOP_MAX_LAYER) eq "TopMetal1"}] \
     "top signal layer $::env(TOP_MAX_LAYER), [llength $high] signal shapes above it"

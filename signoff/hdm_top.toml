@@ -1,10 +1,16 @@
-include = "signoff/hdm_top.limits.toml"
+include = ["signoff/hdm_top.limits.toml", "signoff/hdm_top.power.toml"]
 design = "designs/hdm_top.json"
+patience = 3
 
 [files]
 synth = "build/hdm_top/synth.v"
 def = "build/hdm_top/final.def"
 gds = "build/hdm_top/final.gds"
+
+# the top is laid out on the kit's own LEF, whose TopMetal1 pitch and
+# TopMetal2 spacing table the stock flow's copy lacks
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"
@@ -20,3 +26,86 @@ sdc = ["constraints/hdm_top_sleep.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# An early run before the slice is routed takes the top flow's interim
+# abstract with -D slice_views=build/hdm_top/abstract.
+[vars]
+slice_views = "build/hdm_slice/views"
+
+[[macro]]
+name = "hdm_slice"
+lef = "$slice_views/hdm_slice.lef"
+gds = "build/hdm_slice/final.gds"
+lib = { slow_1p08V_125C = "$slice_views/hdm_slice_slow_1p08V_125C.lib", typ_1p20V_25C = "$slice_views/hdm_slice_typ_1p20V_25C.lib", fast_1p32V_m40C = "$slice_views/hdm_slice_fast_1p32V_m40C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement, so the functional logic is compared with scan_en low"
+
+# the power window is the transform of a dense random frame in all four slices
+[power]
+from_ns = "transform_from_ns"
+to_ns = "transform_to_ns"
+
+# over 10,000 cells a release leaves the extra rules out too
+[decks]
+extra_rules = false
+
+# host port: only NONSEQ and SEQ against IDLE and BUSY matter, and no register holds a field above bit 15
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "HTRANS[1] alone tells a transfer from none, and every register field lies in bits 15:0, so the slave reads neither HTRANS[0] nor HWDATA[31:16]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+to = ["u_power.u_good_sync.meta"]
+reason = "the board's rail monitor, sampled by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pwr_good"]
+to = ["u_power.u_fail_flag.meta", "u_power.u_fail_flag.rst_n"]
+reason = "an unrequested fall sets the fail flag at once, and its release passes the flag's own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_sync.request", "u_cmd_sync.ack"]
+reason = "toggle request from hclk and toggle acknowledge from clk of the command handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_sync.held_write", "u_cmd_sync.held_wdata", "u_cmd_sync.held_index"]
+to = ["u_cmd_sync.access_write", "u_cmd_sync.access_wdata", "u_cmd_sync.access_index"]
+reason = "command payload held stable from the request toggle until the acknowledge, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_sync.done_rdata"]
+to = ["u_ahb.ahb_rdata"]
+reason = "read word held stable by the clk side until the host side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through the reset synchronizers of both clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_host_in_core.meta", "u_host_in_core.rst_n"]
+reason = "reaches the clk half of every crossing through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "the host releases hresetn synchronously to hclk (integration notes, Clocks and resets), so it is the hclk registers' own reset"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice0.scan_in", "u_slice1.scan_in", "u_slice2.scan_in", "u_slice3.scan_in"]
+reason = "with scan_en low every scan flop takes its functional input, so scan data reaches the slice chains only in shift, where scan_in is timed against clk"

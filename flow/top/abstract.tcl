@@ -1,5 +1,5 @@
-# interim abstract of hdm_slice from its placed database, one corner a session,
-# until the slice flow writes its own
+# interim abstract of hdm_slice from its placed or clocked database, one corner
+# a session, until the slice flow writes its own
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(TOP_ABSTRACT_CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -10,7 +10,14 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib
 read_db $::env(TOP_ABSTRACT_DB)
+# a database with its clock tree gives the slice's own clock latency to the view
+if {[string match *cts* [file tail $::env(TOP_ABSTRACT_DB)]]} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/hdm_slice_func.sdc
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(TOP_RC_TCL)
 estimate_parasitics -placement
 

@@ -3,12 +3,14 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TOP_TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export TOP_CELL_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export TOP_CELL_LIB_SLOW = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export TOP_CELL_LIB_FAST = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TOP_RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# slice abstract, from the slice's own flow
-TOP_SLICE_VIEWS ?= build/hdm_slice/abstract
+# slice views, from the slice's own flow
+TOP_SLICE_VIEWS ?= build/hdm_slice/views
 export TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/hdm_slice.lef
 export TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/hdm_slice_slow_1p08V_125C.lib
+export TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib
 
 # floorplan
 export TOP_ASPECT = 1.3
@@ -27,7 +29,16 @@ export TOP_TM2_PITCH = 60
 export TOP_PLACE_DENSITY = 0.35
 export TOP_SEED = 1
 
+# clock tree and the repairs after it
+export TOP_CTS_MAX_SLEW = 0.18
+export TOP_CTS_MAX_SKEW = 0.15
+export TOP_SETUP_MARGIN = 0.1
+export TOP_HOLD_MARGIN = 0.05
+
 # routing
 export TOP_MIN_LAYER = Metal2
 export TOP_MAX_LAYER = TopMetal1
 export TOP_THREADS = 4
+
+# slice layout for the merge
+export TOP_SLICE_GDS ?= build/hdm_slice/final.gds

@@ -3,3 +3,9 @@ source constraints/hdm_top_func.sdc
 # The layout leaves scan_en and test_mode free, so that their nets get buffer
 # trees and the shift paths get hold repair; the sign-off modes hold them.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Flat timing counts the port budgets from the mean arrival over every
+# register, the slices' own included, which at the fast corner lies about
+# 0.3 ns ahead of the band's. The layout keeps that much more hold on the clk
+# inputs, so that the input registers pass in both readings.
+set_input_delay {*}$clk_outside -min -0.3 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready gate_strobe}]

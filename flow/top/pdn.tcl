@@ -53,8 +53,9 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 set tm1_width $::env(TOP_TM1_WIDTH)
 set tm1_spacing 2.0
 set tm1_sets [expr {round($slice_pitch / $::env(TOP_TM1_PITCH))}]
-set tm1_pitch [expr {$slice_pitch / $tm1_sets}]
-set tm1_offset [expr {fmod($first_channel - $tm1_width - $tm1_spacing / 2 - $core_x0, $tm1_pitch)}]
+# both are snapped to 0.01 um, which moves the last pair by well under a micron
+set tm1_pitch [expr {round($slice_pitch / $tm1_sets * 100) / 100.0}]
+set tm1_offset [expr {round(fmod($first_channel - $tm1_width - $tm1_spacing / 2 - $core_x0, $tm1_pitch) * 100) / 100.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -nets {VDD VSS} -width $tm1_width -spacing $tm1_spacing \
     -pitch $tm1_pitch -offset $tm1_offset
 
@@ -78,3 +79,28 @@ define_pdn_grid -macro -name slices -instances {u_slice.*} -grid_over_boundary
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# pdngen ends the TopMetal1 straps over the keep-out on a via stack down to the
+# first rail, whose TopMetal1 lies 0.91 um from the keep-out's routing
+# obstruction, under the layer's 1.64 um spacing. Those stacks are removed and
+# the strap ends cut back to 2 um, and the rail is fed from the next strap west.
+set tm1 [[$block getTech] findLayer TopMetal1]
+set keep_top [expr {round(($keepout + 2.0) * $dbu)}]
+set keep_west [expr {round($keep_x * $dbu)}]
+set trimmed 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        set ends {}
+        foreach box [$swire getWires] {
+            if {[$box xMin] >= $keep_west && [$box yMin] < $keep_top} { lappend ends $box }
+        }
+        foreach box $ends {
+            if {![$box isVia] && [$box getTechLayer] eq $tm1} {
+                odb::dbSBox_create $swire $tm1 [$box xMin] $keep_top [$box xMax] [$box yMax] [$box getWireShapeType]
+                incr trimmed
+            }
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+puts "grid: $trimmed TopMetal1 strap ends cut back from the keep-out"

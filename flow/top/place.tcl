@@ -1,6 +1,8 @@
 source flow/top/setup.tcl
 source flow/common/scan.tcl
 source flow/top/scan.tcl
+source flow/top/band.tcl
+source flow/top/clamps.tcl
 read_db $::env(TOP_OUT)/2_floorplan.odb
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_RC_TCL)
@@ -74,10 +76,23 @@ global_placement -timing_driven -incremental -keep_resize_below_overflow 0 \
 odb::dbGroup_destroy $band_cells
 odb::dbRegion_destroy $band
 
+# clamps under their slice pins before any repair can buffer a slice output
+place_clamps
+
+# A buffer at every port but the clocks, which the tree takes. The clamps on
+# the slices' scan outputs drive their ports directly, and their dont_touch
+# would keep those port buffers out, so it is lifted for the call.
+set port_clamps [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_out*]] \
+    -filter "direction == output"] -filter "ref_name == sg13g2_and2_1"]
+unset_dont_touch $port_clamps
+buffer_ports -inputs -outputs
+set_dont_touch $port_clamps
+
 # design repair, which also builds the scan_en and reset trees, then setup against ideal clocks
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+keep_logic_in_band
 detailed_placement
 check_placement
 

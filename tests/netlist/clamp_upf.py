@@ -176,6 +176,7 @@ def main():
     clamp_instances = set()
     for slice_name in slices:
         problems = []
+        diode_count = 0
         for pin in slice_outputs:
             net = design.pin_net(slice_name, pin)
             label = '%s/%s' % (slice_name, pin)
@@ -185,7 +186,12 @@ def main():
             drivers = design.drivers.get(net, [])
             if drivers != [(slice_name, pin)]:
                 problems.append('%s: net %s has drivers %s' % (label, net, drivers))
+            # an antenna diode has no output, so it reads nothing from the dead rail
             loads = design.loads.get(net, [])
+            diodes = [load for load in loads if load[0] != 'port' and design.master(load[0]) is not None
+                      and 'output' not in design.master(load[0]).pins.values()]
+            diode_count += len(diodes)
+            loads = [load for load in loads if load not in diodes]
             if len(loads) != 1 or loads[0][0] == 'port':
                 problems.append('%s: net %s has %d loads, not one clamp: %s' % (
                     label, net, len(loads), ', '.join('%s/%s' % load for load in loads[:4])))
@@ -216,7 +222,9 @@ def main():
             if design.instance(clamp).master not in interface_cells.get(rule, set()):
                 problems.append('%s: clamp %s is %s, the UPF allows %s' % (
                     label, clamp, design.instance(clamp).master, ' '.join(sorted(interface_cells.get(rule, [])))))
-        results.report('clamps of %s' % slice_name, problems, '%d outputs, each with one AND2 clamp as its only load' % len(slice_outputs))
+        results.report('clamps of %s' % slice_name, problems,
+                       '%d outputs, each with one AND2 clamp as its only logic load (%d antenna diodes beside them)' % (
+                           len(slice_outputs), diode_count))
 
     # mappings that name no output or no clamp of the netlist
     problems = []

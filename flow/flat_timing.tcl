@@ -1,0 +1,49 @@
+# Flat timing of hdm_top with the four slices' own netlists and parasitics in
+# place of their timing views, one corner a session, every mode.
+set corner $::env(FLAT_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib]
+foreach library $libraries {
+    read_liberty $library
+}
+set_thread_count $::env(FLAT_THREADS)
+
+# the slice's netlist defines hdm_slice, so no view of it is read
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design hdm_top
+
+# the port budgets count from the tree, as in sign-off
+set ::clock_tree_built 1
+set modes {func shift sleep}
+foreach mode $modes {
+    read_sdc -mode $mode constraints/hdm_top_$mode.sdc
+}
+foreach mode $modes {
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries
+}
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+set failed 0
+set reports $::env(FLAT_OUT)
+foreach scene [sta::scenes] {
+    set mode [lindex [split [$scene name] _] 0]
+    set_mode $mode
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "flat: %-6s %-5s setup %7.3f ns hold %7.3f ns" $mode $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} { incr failed }
+    report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 3 -format full_clock_expanded \
+        -digits 3 > $reports/${mode}_${corner}_setup.rpt
+    report_checks -scenes ${mode}_$corner -path_delay min -group_path_count 3 -format full_clock_expanded \
+        -digits 3 > $reports/${mode}_${corner}_hold.rpt
+    check_setup -verbose > $reports/${mode}_${corner}_check_setup.rpt
+}
+exit [expr {$failed ? 1 : 0}]
