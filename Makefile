@@ -4,7 +4,7 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci unit function layout-ci early model-check
+.PHONY: all ci unit function layout-ci early model-check signoff
 
 all: slice-grt top-grt
 
@@ -32,10 +32,23 @@ function:
 # slice through global placement with its equivalence and floorplan checks, the top placed on the slice's abstract
 layout-ci: slice-ci top-place top-check
 
-# constraints and taps of each level before routing
+# constraints and taps of each level before routing; without the slice's routed views the top
+# is placed on the interim abstract from the slice's database, and judged on it
+early_views = $(if $(wildcard build/hdm_slice/views/hdm_slice.lef),,-D slice_views=$(TOP_PD_DIR)/abstract)
+
 early: layout-ci
 	signoff run signoff/hdm_slice.toml --early $(SLICE_PD_DIR)/3_1_gpl.def --out build/ci/hdm_slice_early
-	signoff run signoff/hdm_top.toml --early $(TOP_PD_DIR)/3_place.def --out build/ci/hdm_top_early
+	signoff run signoff/hdm_top.toml --early $(TOP_PD_DIR)/3_place.def $(early_views) --out build/ci/hdm_top_early
 
 ci: unit function early
 	@echo "ci: every step passed"
+
+# every level from the RTL to GDS, the whole sign-off of each, and the project's own checks on the
+# final layouts and netlists; the slice's views must exist before make reads the top's settings
+signoff:
+	$(MAKE) slice-final slice-views slice-clocks
+	signoff run signoff/hdm_slice.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) top-final top-gds top-check-final top-picture
+	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) top-flat
+	$(MAKE) -k netlist-checks NETLIST_TOP=$(TOP_PD_DIR)/final.v NETLIST_SLICE=$(SLICE_PD_DIR)/final.v

@@ -754,6 +754,59 @@ contain rows and the ``VDD`` grid for repeaters, but no registers. The channel
 between slices 1 and 2 carries the 91 AHB-Lite, gate and ``pwr_good`` wires
 from the north edge to the band, which use 55% of its Metal2 and Metal4 tracks.
 
+Measured outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen once both levels had been routed and signed off, at the
+synthesis counts of 6,423 cells a slice and 13,864 at the top, far below
+the planned 16,000 and 14,000. The floorplan scripts derive every size from
+the synthesized netlist, so the outline below replaces the estimates above.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
+The bank buses are 156 wires each, fewer than planned, because the BIST
+generator and comparator sit at each bank. The side margins are sized for the
+wires that actually pass each section at 35% of its Metal2 and Metal4 tracks,
+which gives 81.6 um. The busiest section, beside the lower inner bank, then
+uses 35% of its vertical tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Slice core width
+     - 947.52 um
+     - 784.48 + 2 x 81.6, on the site grid
+   * - Slice utilization
+     - 53.7%
+     - (1.056 mm2 of macros + 0.186 mm2 of placed cells) / 2.314 mm2 of core
+   * - Slice outline
+     - 957.28 x 2,455.26 um
+     - core and its margin
+   * - Width by the row of slices
+     - 3,988.64 um
+     - 4 x 957.28 + 3 x 39.84 + 2 x 20.64
+   * - Height from the aspect ratio
+     - 3,068.18 um
+     - width / 1.3
+   * - Height from the keep-out rule
+     - 2,929.04 um
+     - 2,455.26 + 350 + 100 + margins
+   * - Die
+     - 3,990.24 x 3,069.36 um
+     - the larger height, on the row grid, aspect 1.3000
+   * - Band
+     - 573.46 um
+     - slice row at y = 593.46 um
+   * - Result corridor
+     - 243.46 um
+     - band above the keep-out
+
+The aspect ratio sets the height, so the die is not widened. The channels are
+39.84 um, the largest multiple of the site width under 40 um.
+
 Pins
 ~~~~
 
