@@ -26,8 +26,8 @@ unit: model-check slice-tests top-tests
 # sign-off groups that need only the sources, each level in its own folder
 function:
 	signoff lock
-	signoff run signoff/hdm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/hdm_slice_function
-	signoff run signoff/hdm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/hdm_top_function
+	signoff run signoff/hdm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/hdm_slice_function
+	signoff run signoff/hdm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/hdm_top_function
 
 # slice through global placement with its equivalence and floorplan checks, the top placed on the slice's abstract
 layout-ci: slice-ci top-place top-check

@@ -52,7 +52,7 @@ constraints), which the sign-off modes do not see.
      - 0.031
 
 The slow-corner setup figure of 0.737 ns is a path inside slice 1 (the
-butterfly's difference register from the issue tag), which the slice's own
+butterfly's difference register), which the slice's own
 timing owns. Sleep mode reads as func. The last shift figure, 0.031 ns, is the
 same shift of reference on a top chain's scan input (``scan_in[19]`` to the
 merge's first scan flop), which the layout's extra hold leaves out because

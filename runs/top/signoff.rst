@@ -14,7 +14,12 @@ since ``runs/signoff.csv`` had no row for the top yet; the run with
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS hdm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Each whole run took about 25 minutes on 8 jobs.
+A plain whole run on the same layout then read the row back::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hdm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each whole run took 23 to 25 minutes on 8 jobs, drc 990 to 1,123 s of it.
 
 Results
 -------
