@@ -23,17 +23,17 @@ hdm_top,bench_gate_latency_cycles,2
 hdm_top,bench_spectrum_cycles,64
 hdm_top,bench_transform_from_ns,179651
 hdm_top,bench_transform_to_ns,456457
-hdm_top,cell_area_um2,322417
+hdm_top,cell_area_um2,323003
 hdm_top,core_area_um2,1.19446e+07
 hdm_top,die_area_um2,1.22475e+07
 hdm_top,excepted_endpoints,7212
 hdm_top,exceptions,20
 hdm_top,frame_cycles_over_bound,-2423
-hdm_top,hold_slack_ns,0.12991
+hdm_top,hold_slack_ns,0.14014
 hdm_top,max_delays_ns,9.6
 hdm_top,period_ns,9.615
-hdm_top,power_mw,98.0058
-hdm_top,setup_slack_ns,1.37345
+hdm_top,power_mw,97.8874
+hdm_top,setup_slack_ns,1.34555
 hdm_top,synth_cells,13864
 hdm_top,timed_endpoints,29183
-hdm_top,wire_length_um,1.75987e+06
+hdm_top,wire_length_um,1.76655e+06

@@ -43,4 +43,6 @@ a cell without an output as a load that reads nothing.
      - 0
 
 The slack figures are from the flow's own extraction after the routed-layout
-repair, in the functional mode.
+repair, in the functional mode. The whole sign-off of the new layout, run with
+``--record``, ended in SIGNOFF PASS with setup +1.346 ns at the slow corner and
+hold +0.140 ns at the fast corner in every mode, and no DRC or LVS fault.

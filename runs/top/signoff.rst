@@ -1,8 +1,12 @@
 Top sign-off
 ============
 
-The top was signed off on the layout built from the slice's views and GDS of
-the slice's passing whole run. The first whole run failed only ``record``,
+The top was first signed off on the layout built from the slice's views and GDS
+of the slice's passing whole run. That layout was then changed to keep repair
+buffers off the slice outputs (see the record of the clamp check), and the
+whole run with ``--record`` was repeated on the new layout; its report is in
+``signoff_hdm_top.txt`` and its figures replace the recorded ones. The figures
+below are from the first layout. The first whole run failed only ``record``,
 since ``runs/signoff.csv`` had no row for the top yet; the run with
 ``--record`` that followed wrote the row and ended::
 

@@ -1,0 +1,127 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided
+something. Slack is in ns at the slow corner for setup (WNS, TNS) and at the
+fast corner for hold, from the named source; overflow is the global router's,
+in tracks; DRC is the count of the kit's deck at sign-off, or the router's own
+markers where no sign-off ran. Records of the runs are in the files named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - slice
+     - first synthesis, LANES 1 and 2
+     - synthesis
+     - -0.66
+     - not read
+     - not run
+     - not run
+     - not run
+     - 133,785 um2 of cells
+     - first_synthesis.rst
+   * - top
+     - first synthesis
+     - synthesis
+     - met
+     - 0
+     - not run
+     - not run
+     - not run
+     - 237,295 um2 of cells
+     - first_synthesis.rst
+   * - slice
+     - placement, ideal clocks
+     - placement
+     - +1.189
+     - 0
+     - not run
+     - 144, then 41, 1, 0
+     - not run
+     - 53.0% utilization
+     - slice_global_route.rst
+   * - top
+     - placement on the interim abstract, ideal clocks
+     - global route
+     - +1.79
+     - 0
+     - +0.40
+     - 0
+     - not run
+     - 244,838 um2 of cells
+     - top/layout.rst
+   * - slice
+     - clock tree from the port
+     - clock tree
+     - not judged
+     - not judged
+     - 715 hold cells
+     - 1,820
+     - not run
+     - 
+     - slice/clock_tree_and_route.rst
+   * - slice
+     - first whole sign-off
+     - sign-off, FAIL (structure, electrical, clocks)
+     - +0.608
+     - 0
+     - +0.092
+     - 189 at detailed routing's start
+     - 0
+     - 53.7% utilization
+     - slice/clock_tree_and_route.rst
+   * - slice
+     - third whole sign-off, then with --record
+     - SIGNOFF PASS
+     - +0.885
+     - 0
+     - +0.092
+     - 189 at detailed routing's start
+     - 0
+     - 186,029 um2 of cells, 53.7%
+     - slice/signoff_hdm_slice.txt
+   * - top
+     - flat timing on the final views
+     - flat timing
+     - +0.737
+     - 0
+     - -0.074, then +0.068
+     - 
+     - 
+     - 
+     - top/flat_timing.rst
+   * - top
+     - whole sign-off, then with --record
+     - SIGNOFF PASS
+     - +1.373
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 3,990 x 3,069 um die
+     - top/signoff.rst
+   * - top
+     - clamps fixed under their pins, whole sign-off with --record
+     - SIGNOFF PASS
+     - +1.346
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 3,990 x 3,069 um die
+     - top_clamp_buffers.rst, top/signoff_hdm_top.txt
+
+The slice's detailed routing started from 189 tracks of global-route overflow
+in the corners of the outer banks' pin channels, against the rule to route only
+without overflow. The router finished with no violation, and the overflow was
+not driven to zero first.
