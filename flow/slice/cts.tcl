@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/slice/banks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 open_stage $results/3_place.odb
@@ -124,6 +125,7 @@ clock_tree_synthesis -clk_nets [concat clk clock_root $tap_nets] \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 global_connect
+keep_bank_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -236,6 +238,7 @@ estimate_parasitics -placement
 # repair against the built tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+keep_bank_cells
 detailed_placement
 global_connect
 check_placement

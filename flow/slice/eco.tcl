@@ -1,4 +1,6 @@
 source flow/common/kit.tcl
+source flow/common/extract.tcl
+source flow/slice/banks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
@@ -10,10 +12,8 @@ unset_case_analysis [get_ports test_mode]
 # wires do, and the SRAM input holds moved with it, so the last repair runs
 # on extracted parasitics
 remove_fillers
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco_before.spef
-read_spef -corner slow $results/eco_before.spef
-read_spef -corner fast $results/eco_before.spef
+extract_corners $results/eco_before $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_corner_spefs $results/eco_before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -65,6 +65,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # load keep a margin here.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+keep_bank_cells
 detailed_placement
 global_connect
 global_route -end_incremental
@@ -78,10 +79,8 @@ global_connect
 check_placement
 write_db $results/5_4_eco.odb
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco_after.spef
-read_spef -corner slow $results/eco_after.spef
-read_spef -corner fast $results/eco_after.spef
+extract_corners $results/eco_after $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_corner_spefs $results/eco_after
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/extract.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
@@ -13,10 +14,8 @@ write_def $results/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $results/final.v
 write_db $results/6_final.odb
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef -corner slow $results/final.spef
-read_spef -corner fast $results/final.spef
+extract_corners $results/final $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_corner_spefs $results/final
 
 # reports on the extracted layout
 report_worst_slack -max -digits 3

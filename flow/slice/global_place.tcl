@@ -5,21 +5,8 @@ open_stage $results/2_floorplan.odb
 set block [ord::get_db_block]
 
 # each bank's address, data and capture registers, its BIST comparator and
-# its tie cells stay in a band along the macro's pin edge. Cells that share a
-# small net with a macro pin belong to its bank.
-proc bank_cells {macro} {
-    set cells {}
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[llength [$net getITerms]] > 8} continue
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell ne $macro && ![[$cell getMaster] isBlock]} { dict set cells [$cell getName] $cell }
-        }
-    }
-    dict values $cells
-}
+# its tie cells stay in a band along the macro's pin edge
+source flow/slice/banks.tcl
 
 set core [$block getCoreArea]
 set macros {}

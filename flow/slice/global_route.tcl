@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/slice/banks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
@@ -33,6 +34,7 @@ global_route -start_incremental
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+keep_bank_cells
 detailed_placement
 global_connect
 check_placement

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/slice/banks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 open_stage $results/3_1_gpl.odb
@@ -9,10 +10,12 @@ estimate_parasitics -placement
 # buffered by fanout with -case_ports, which also gives scan_en its tree.
 buffer_ports
 repair_design -case_ports
+keep_bank_cells
 detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+keep_bank_cells
 detailed_placement
 optimize_mirroring
 global_connect

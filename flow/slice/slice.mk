@@ -18,7 +18,8 @@ slice-place: $(SLICE_PD_DIR)/3_place.odb
 slice-cts: $(SLICE_PD_DIR)/4_cts.odb
 slice-grt: $(SLICE_PD_DIR)/5_1_grt.odb
 slice-route: $(SLICE_PD_DIR)/5_3_fill.odb
-slice-final: $(SLICE_PD_DIR)/final.gds $(SLICE_PD_DIR)/final.v $(SLICE_PD_DIR)/final.spef
+slice_spefs = $(foreach corner,slow typ fast,$(SLICE_PD_DIR)/final_$(corner).spef)
+slice-final: $(SLICE_PD_DIR)/final.gds $(SLICE_PD_DIR)/final.v $(slice_spefs)
 slice-views: $(SLICE_PD_DIR)/views/hdm_slice.lef
 slice-clocks: $(SLICE_PD_DIR)/reports/check_clocks.rpt
 slice-pictures: $(SLICE_PD_DIR)/3_1_gpl.png $(SLICE_PD_DIR)/3_place.png $(SLICE_PD_DIR)/final.png
@@ -40,7 +41,7 @@ $(SLICE_PD_DIR)/2_floorplan.odb: $(SLICE_PD_DIR)/2_floorplan.stamp
 	$(slice_env) NETLIST=$(SLICE_PD_DIR)/synth.v $(call layout,$(SLICE_PD_DIR)/2_floorplan.log,flow/slice/floorplan.tcl)
 
 # global placement, scan chains stitched by location
-$(SLICE_PD_DIR)/3_1_gpl.stamp: $(SLICE_PD_DIR)/2_floorplan.odb flow/slice/global_place.tcl flow/common/kit.tcl \
+$(SLICE_PD_DIR)/3_1_gpl.stamp: $(SLICE_PD_DIR)/2_floorplan.odb flow/slice/global_place.tcl flow/slice/banks.tcl flow/common/kit.tcl \
     flow/common/scan.tcl flow/common/tracks.tcl constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
@@ -50,7 +51,7 @@ $(SLICE_PD_DIR)/3_1_gpl.odb: $(SLICE_PD_DIR)/3_1_gpl.stamp
 $(SLICE_PD_DIR)/3_1_gpl.def $(SLICE_PD_DIR)/3_1_gpl.v: $(SLICE_PD_DIR)/3_1_gpl.odb ;
 
 # repair and detailed placement
-$(SLICE_PD_DIR)/3_place.stamp: $(SLICE_PD_DIR)/3_1_gpl.odb flow/slice/place.tcl flow/common/kit.tcl \
+$(SLICE_PD_DIR)/3_place.stamp: $(SLICE_PD_DIR)/3_1_gpl.odb flow/slice/place.tcl flow/slice/banks.tcl flow/common/kit.tcl \
     constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
@@ -60,7 +61,7 @@ $(SLICE_PD_DIR)/3_place.odb: $(SLICE_PD_DIR)/3_place.stamp
 $(SLICE_PD_DIR)/3_place.def: $(SLICE_PD_DIR)/3_place.odb ;
 
 # clock tree, post-tree repair and detailed placement
-$(SLICE_PD_DIR)/4_cts.stamp: $(SLICE_PD_DIR)/3_place.odb flow/slice/cts.tcl flow/common/kit.tcl \
+$(SLICE_PD_DIR)/4_cts.stamp: $(SLICE_PD_DIR)/3_place.odb flow/slice/cts.tcl flow/slice/banks.tcl flow/common/kit.tcl \
     constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
@@ -68,7 +69,7 @@ $(SLICE_PD_DIR)/4_cts.odb: $(SLICE_PD_DIR)/4_cts.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/4_cts.log,flow/slice/cts.tcl)
 
 # global route
-$(SLICE_PD_DIR)/5_1_grt.stamp: $(SLICE_PD_DIR)/4_cts.odb flow/slice/global_route.tcl flow/common/kit.tcl \
+$(SLICE_PD_DIR)/5_1_grt.stamp: $(SLICE_PD_DIR)/4_cts.odb flow/slice/global_route.tcl flow/slice/banks.tcl flow/common/kit.tcl \
     constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
@@ -84,7 +85,7 @@ $(SLICE_PD_DIR)/5_3_fill.odb: $(SLICE_PD_DIR)/5_3_fill.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_3_fill.log,flow/slice/route.tcl)
 
 # repair on extracted parasitics, as an incremental route of the filled layout
-$(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb flow/slice/eco.tcl flow/common/kit.tcl \
+$(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb flow/slice/eco.tcl flow/slice/banks.tcl flow/common/extract.tcl flow/common/kit.tcl \
     constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
@@ -92,11 +93,11 @@ $(SLICE_PD_DIR)/5_4_eco.odb: $(SLICE_PD_DIR)/5_4_eco.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_4_eco.log,flow/slice/eco.tcl)
 
 # final reports, DEF, netlist and parasitics, and the GDS with the kit's cells and SRAMs
-$(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl flow/common/kit.tcl \
+$(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl flow/common/extract.tcl flow/common/kit.tcl \
     constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
-$(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.v $(SLICE_PD_DIR)/final.spef &: $(SLICE_PD_DIR)/final.stamp
+$(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.v $(slice_spefs) &: $(SLICE_PD_DIR)/final.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/6_final.log,flow/slice/final.tcl)
 
 $(SLICE_PD_DIR)/final.gds: $(SLICE_PD_DIR)/final.def flow/slice/merge_gds.py
@@ -116,7 +117,7 @@ $(slice_view_dir)/hdm_slice_views.sdc: constraints/hdm_slice_func.sdc
 	grep -v set_driving_cell $< > $@
 
 $(slice_view_dir)/hdm_slice.lef $(foreach corner,$(slice_corners),$(slice_view_dir)/hdm_slice_$(corner).lib) &: \
-    $(SLICE_PD_DIR)/final.spef $(slice_view_dir)/hdm_slice_views.sdc flow/slice/views.tcl
+    $(slice_spefs) $(slice_view_dir)/hdm_slice_views.sdc flow/slice/views.tcl
 	$(foreach corner,$(slice_corners),$(slice_env) VIEW_CORNER=$(corner) VIEW_DIR=$(slice_view_dir) \
 	    VIEW_SDC=$(slice_view_dir)/hdm_slice_views.sdc VIEW_LIBS="$(call slice_view_libs,$(corner))" \
 	    $(call layout,$(slice_view_dir)/$(corner).log,flow/slice/views.tcl) && ) true
@@ -124,11 +125,11 @@ $(slice_view_dir)/hdm_slice.lef $(foreach corner,$(slice_corners),$(slice_view_d
 # clock tree of the final layout at every corner and mode: slew against the
 # constraints' clock-path limit, insertion delay, skew and each SRAM's branch
 slice_modes = func shift
-$(SLICE_PD_DIR)/reports/check_clocks.rpt: $(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.spef flow/check_clocks.tcl \
+$(SLICE_PD_DIR)/reports/check_clocks.rpt: $(SLICE_PD_DIR)/final.def $(slice_spefs) flow/check_clocks.tcl \
     constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc
 	rm -f $@.tmp
 	$(foreach mode,$(slice_modes),$(foreach corner,$(slice_corners),$(slice_env) CHECK_DEF=$(SLICE_PD_DIR)/final.def \
-	    CHECK_SPEF=$(SLICE_PD_DIR)/final.spef CHECK_SDC=constraints/hdm_slice_$(mode).sdc CHECK_MODE=$(mode) \
+	    CHECK_SPEF=$(SLICE_PD_DIR)/final_$(firstword $(subst _, ,$(corner))).spef CHECK_SDC=constraints/hdm_slice_$(mode).sdc CHECK_MODE=$(mode) \
 	    CHECK_CORNER=$(corner) CHECK_LIBS="$(call slice_view_libs,$(corner))" \
 	    openroad -no_splash -exit flow/check_clocks.tcl 2>&1 | grep -v -E '^\[(INFO|WARNING)' >> $@.tmp;))
 	! grep -q '^FAIL' $@.tmp || { grep '^FAIL' $@.tmp; exit 1; }

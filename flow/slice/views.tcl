@@ -16,7 +16,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # the view's constraints carry no driving cell, which would count into every arc
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final_[lindex [split $corner _] 0].spef
 
 write_timing_model -library_name hdm_slice_$corner $views/hdm_slice_$corner.lib
 if {$corner eq "slow_1p08V_125C"} {

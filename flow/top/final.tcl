@@ -1,5 +1,6 @@
 set stage_input 5_3_eco.odb
 source flow/top/open.tcl
+source flow/common/extract.tcl
 set ::clock_tree_built 1
 read_modes
 set_mode layout
@@ -9,10 +10,12 @@ write_def $::env(TOP_OUT)/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(TOP_OUT)/final.v
 write_db $::env(TOP_OUT)/final.odb
 
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $::env(TOP_OUT)/final.spef
-read_spef $::env(TOP_OUT)/final.spef
+extract_corners $::env(TOP_OUT)/final $::env(TOP_TECH_LEF) \
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+foreach scene [sta::scenes] {
+    set corner [lindex [split [$scene name] _] end]
+    read_spef -corner [$scene name] $::env(TOP_OUT)/final_$corner.spef
+}
 
 # reports
 set reports $::env(TOP_OUT)/reports

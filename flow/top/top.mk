@@ -103,7 +103,7 @@ $(TOP_PD_DIR)/5_3_eco.odb: $(TOP_PD_DIR)/5_3_eco.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/5_3_eco.log,flow/top/eco.tcl)
 
 # final views and reports
-$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_3_eco.odb flow/top/config.mk flow/top/open.tcl flow/top/final.tcl \
+$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_3_eco.odb flow/top/config.mk flow/top/open.tcl flow/top/final.tcl flow/common/extract.tcl \
     $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
@@ -135,19 +135,16 @@ top-check-final: $(TOP_PD_DIR)/final.def
 	    > $(TOP_PD_DIR)/reports/check_floorplan_final.rpt 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL)|floorplan check" $(TOP_PD_DIR)/reports/check_floorplan_final.rpt; exit $$status
 
-# Flat timing across the hierarchy, on sign-off's netlists and parasitics where
-# a whole run of each level left them, else on the flow's own.
-flat_source = $(if $(wildcard build/signoff/$(1)/parasitics/$(2).spef),build/signoff/$(1)/$(3),$(4))
+# Flat timing across the hierarchy, on both levels' final netlists and their
+# parasitics of the same corner
 flat_corners = slow:slow_1p08V_125C fast:fast_1p32V_m40C
 top-flat:
 	mkdir -p $(TOP_PD_DIR)/flat
 	failed=0; for pair in $(flat_corners); do \
-	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    corner=$${pair%%:*}; \
 	    ( env FLAT_CORNER=$$corner FLAT_OUT=$(TOP_PD_DIR)/flat FLAT_THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) \
-	        FLAT_TOP_NETLIST=$(call flat_source,hdm_top,slow_1p08V_125C,layout/final.v,$(TOP_PD_DIR)/final.v) \
-	        FLAT_SLICE_NETLIST=$(call flat_source,hdm_slice,slow_1p08V_125C,layout/final.v,build/hdm_slice/final.v) \
-	        FLAT_TOP_SPEF=$$(test -f build/signoff/hdm_top/parasitics/$$name.spef && echo build/signoff/hdm_top/parasitics/$$name.spef || echo $(TOP_PD_DIR)/final.spef) \
-	        FLAT_SLICE_SPEF=$$(test -f build/signoff/hdm_slice/parasitics/$$name.spef && echo build/signoff/hdm_slice/parasitics/$$name.spef || echo build/hdm_slice/final.spef) \
+	        FLAT_TOP_NETLIST=$(TOP_PD_DIR)/final.v FLAT_SLICE_NETLIST=$(SLICE_PD_DIR)/final.v \
+	        FLAT_TOP_SPEF=$(TOP_PD_DIR)/final_$$corner.spef FLAT_SLICE_SPEF=$(SLICE_PD_DIR)/final_$$corner.spef \
 	        $(call layout,$(TOP_PD_DIR)/flat/$$corner.log,flow/flat_timing.tcl) ) || failed=1; \
 	    grep -h "^flat:\|^\[ERROR" $(TOP_PD_DIR)/flat/$$corner.log; \
 	done; \
