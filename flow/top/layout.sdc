@@ -9,3 +9,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # 0.3 ns ahead of the band's. The layout keeps that much more hold on the clk
 # inputs, so that the input registers pass in both readings.
 set_input_delay {*}$clk_outside -min -0.3 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready gate_strobe}]
+
+# The scan inputs keep their hold in the layout too, against the shift
+# budget with the same allowance, because the flat reading puts the mean
+# arrival ahead of the band's scan flops.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set clk_scan_in {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$clk_outside -min -0.3 $clk_scan_in
+set_input_delay {*}$hclk_outside -min -0.3 [get_ports {scan_in[20]}]
