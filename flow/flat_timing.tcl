@@ -46,4 +46,22 @@ foreach scene [sta::scenes] {
         -digits 3 > $reports/${mode}_${corner}_hold.rpt
     check_setup -verbose > $reports/${mode}_${corner}_check_setup.rpt
 }
+
+# ports whose hold the layout allows for with a lead of the clock
+foreach {mode label ports} {func spectra {s_axis_tdata* s_axis_tvalid s_axis_tlast} shift scan scan_in*} {
+    set_mode $mode
+    set report $reports/${mode}_${corner}_hold_$label.rpt
+    report_checks -scenes ${mode}_$corner -from [get_ports $ports] -path_delay min -digits 3 > $report
+    set file [open $report]
+    set found [regexp -line {^\s*(-?[0-9.]+)\s+slack} [read $file] -> slack]
+    close $file
+    if {!$found} {
+        puts "flat: no $label input path found in $report"
+        incr failed
+        continue
+    }
+    puts [format "flat: %-6s %-5s hold %7.3f ns from the %s inputs" $mode $corner $slack $label]
+    if {$slack < 0} { incr failed }
+}
+
 exit [expr {$failed ? 1 : 0}]
