@@ -119,7 +119,7 @@ written handles each of them, as shown below.
    * - S2
      - An unrequested fall of ``pwr_good`` reset the result merge, which withdrew ``m_axis_tvalid`` without a handshake and left a packet open.
      - The abort is synchronized into the merge. The beat on offer is held until accepted, and an abort beat with ``m_axis_tlast`` closes the packet.
-     - Run ``power``.
+     - Run ``power``, and the power-cycle run on the final netlist with a fall in a readout stalled by ``m_axis_tready``.
    * - S3
      - A requested power-down with results still in the merge FIFO left the credits inconsistent after power-up.
      - ``POWER_DOWN`` is accepted only when ``STATUS.READY`` is 1, which includes an empty FIFO and all credits returned.

@@ -327,9 +327,11 @@ module hdm_netlist_tb;
       end
   endtask
 
-  // results
+  // results, and the abort beat of a cut packet
   int beats_taken = 0;
   int result_errors = 0;
+  int abort_index = -1;
+  int abort_beats = 0;
   event frame_received;
 
   always @(posedge clk) begin
@@ -338,34 +340,49 @@ module hdm_netlist_tb;
       int beat;
       row = beats_taken / 64;
       beat = beats_taken % 64;
-      if (row < ROWS) begin
-        for (int i = 0; i < 4; i++)
-          if (m_axis_tdata[32 * i +: 32] !== expected[row][4 * beat + i]) begin
-            result_errors++;
-            if (result_errors <= 8)
-              fail($sformatf("frame %0d row %0d bin %0d: %0d, expected %0d", frame_number, row, 4 * beat + i,
-                             $signed(m_axis_tdata[32 * i +: 32]), expected[row][4 * beat + i]));
-          end
+      if (abort_index >= 0 && beats_taken >= abort_index) begin
+        checks++;
+        if (beats_taken > abort_index)
+          fail($sformatf("beat %0d after the abort beat: tlast %b tdata %h", beats_taken, m_axis_tlast, m_axis_tdata));
+        else if (m_axis_tdata !== {128{1'b1}} || m_axis_tlast !== 1'b1)
+          fail($sformatf("abort beat %0d: tlast %b tdata %h", beats_taken, m_axis_tlast, m_axis_tdata));
+        else
+          abort_beats++;
+      end else begin
+        if (row < ROWS)
+          for (int i = 0; i < 4; i++)
+            if (m_axis_tdata[32 * i +: 32] !== expected[row][4 * beat + i]) begin
+              result_errors++;
+              if (result_errors <= 8)
+                fail($sformatf("frame %0d row %0d bin %0d: %0d, expected %0d", frame_number, row, 4 * beat + i,
+                               $signed(m_axis_tdata[32 * i +: 32]), expected[row][4 * beat + i]));
+            end
+        checks++;
+        if (m_axis_tlast !== (beats_taken == FRAME_BEATS - 1))
+          fail($sformatf("m_axis_tlast %b on beat %0d", m_axis_tlast, beats_taken));
       end
-      checks++;
-      if (m_axis_tlast !== (beats_taken == FRAME_BEATS - 1))
-        fail($sformatf("m_axis_tlast %b on beat %0d", m_axis_tlast, beats_taken));
       beats_taken++;
       if (m_axis_tlast === 1'b1)
         -> frame_received;
     end
   end
 
-  // one frame from START to its last result beat
-  task automatic run_frame();
-    logic [31:0] status;
-    realtime started;
+  task automatic new_frame();
     for (int d = 0; d < ROWS; d++)
       for (int k = 0; k < BINS; k++)
         frame[d][k] = 0;
     beats_taken = 0;
     result_errors = 0;
+    abort_index = -1;
+    abort_beats = 0;
     frame_number++;
+  endtask
+
+  // one frame from START to its last result beat
+  task automatic run_frame();
+    logic [31:0] status;
+    realtime started;
+    new_frame();
 
     // START right after a strobe, so that it takes effect before the next one
     @(strobe_sent);
@@ -445,6 +462,87 @@ module hdm_netlist_tb;
     end
   endtask
 
+  // beat on offer held while the port is stalled
+  bit hold_offer = 1'b0;
+  logic [127:0] offer_data;
+  logic offer_last;
+
+  always @(posedge clk)
+    if (hold_offer) begin
+      checks++;
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== offer_data || m_axis_tlast !== offer_last) begin
+        fail($sformatf("beat on offer changed under m_axis_tready low: tvalid %b tlast %b tdata %h",
+                       m_axis_tvalid, m_axis_tlast, m_axis_tdata));
+        hold_offer = 1'b0;
+      end
+    end
+
+  // power failure in mid-readout with the result port stalled
+  task automatic readout_failure(input int fall_beat);
+    logic [31:0] status;
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    new_frame();
+    reg_read(FRAMES, frames_before);
+
+    @(strobe_sent);
+    frame_first = strobe_count;
+    reg_write(COMMAND, START);
+    @(frame_expected);
+    compute_expected();
+    $display("%0t: frame %0d sent, power failure after %0d result beats", $time, frame_number, fall_beat);
+
+    // stall the port with a beat on offer
+    wait (beats_taken >= fall_beat);
+    @(posedge clk);
+    #1;
+    m_axis_tready = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    checks++;
+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b0)
+      fail($sformatf("no open beat on offer before the fall: tvalid %b tlast %b", m_axis_tvalid, m_axis_tlast));
+    offer_data = m_axis_tdata;
+    offer_last = m_axis_tlast;
+    hold_offer = 1'b1;
+    abort_index = beats_taken + 1;
+    $display("%0t: pwr_good falls with beat %0d on offer and m_axis_tready low", $time, beats_taken);
+
+    pwr_good = 1'b0;
+    rail_on = 1'b0;
+    #0.5;
+    force_slice_outputs();
+    #3000;
+
+    // the held beat, one abort beat and nothing more
+    @(posedge clk);
+    #1;
+    hold_offer = 1'b0;
+    m_axis_tready = 1'b1;
+    #2000;
+    checks++;
+    if (beats_taken != abort_index + 1 || abort_beats != 1 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("packet after the fall: %0d beats, %0d abort beats, expected %0d and 1, tvalid %b",
+                     beats_taken, abort_beats, abort_index + 1, m_axis_tvalid));
+    else
+      $display("%0t: packet closed by the abort beat after %0d beats", $time, beats_taken);
+    checks++;
+    if (result_errors != 0)
+      fail($sformatf("frame %0d: %0d wrong results before the abort beat", frame_number, result_errors));
+
+    // frame lost, slices off
+    reg_read(STATUS, status);
+    checks++;
+    if (status[SLICES_ON] !== 1'b0 || status[TRANSFORM] !== 1'b0 || status[READY] !== 1'b0)
+      fail($sformatf("power failure in readout: STATUS %h", status));
+    expect_error_bits(32'h1f, 32'h08, "power failure in readout");
+    reg_read(FRAMES, frames_after);
+    checks++;
+    if (frames_after !== frames_before)
+      fail($sformatf("FRAMES %0d after the aborted frame, %0d before", frames_after, frames_before));
+    power_up();
+  endtask
+
   // memory BIST on all 16 macros
   task automatic run_bist();
     logic [31:0] result;
@@ -490,6 +588,7 @@ module hdm_netlist_tb;
     end else if (run == "failure") begin
       power_failure(3000.0);
       power_failure(2.0);
+      readout_failure(4000);
       run_frame();
     end else if (run == "bist") begin
       run_bist();

@@ -67,7 +67,8 @@ $(NETCHECK)/gate/netlist.vvp: $(NETCHECK)/gate/netlists.txt $(NETLIST_TOP) $(NET
 	$(iverilog_netlist) -s hdm_netlist_tb -o $@ $(NETLIST_TOP) $(NETLIST_SLICE) $(NETCHECK_CELLS) \
 	    $(NETCHECK_SRAM) $(NETCHECK)/sram_core_rail.v tests/netlist/hdm_netlist_tb.sv
 
-# power-down and power-up by command, then unrequested falls of pwr_good, each followed by a checked frame
+# power-down and power-up by command in one run, and in the other unrequested falls of pwr_good in
+# priming and in a stalled readout; both end in a checked frame
 netlist-power-cycle: $(NETCHECK)/gate/netlist.vvp
 	@echo "netlists: $$(cat $(NETCHECK)/gate/netlists.txt)"
 	@{ $(call netcheck_timed,$(NETCHECK)/gate/power.log,vvp -n $< +run=power); } & \
