@@ -4,50 +4,7 @@ set ::clock_tree_built 1
 read_modes
 set_mode layout
 
-# The slice abstract has no antenna values, so a long top wire into a slice
-# pin, or from a slice pin to a gate in the top, could break the rule in the
-# merged layout unseen. A diode is put beside every slice input pin and every
-# gate that a slice drives.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc place_diode {net x y} {
-    set inst [odb::dbInst_create $::block $::diode "slice_diode_$::diodes"]
-    # a clamp's input net is kept from repair, and a diode is the one load it may gain
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm A] connect $net
-    $net setDoNotTouch $kept
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr ::diodes
-}
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-foreach slice [$block getInsts] {
-    if {![[$slice getMaster] isBlock]} continue
-    foreach iterm [$slice getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            place_diode $net [$box xMin] [expr {[$box yMin] - 2 * $row_height}]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$slice getMaster]} continue
-                set box [[$load getInst] getBBox]
-                place_diode $net [$box xMax] [$box yMin]
-            }
-        }
-    }
-}
-puts "diodes: $diodes beside the slice pins and the gates they drive"
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-detailed_placement
-check_placement
+source flow/top/antenna_diodes.tcl
 
 # capacity held back for the detailed router, most on Metal2 where the cell pins are reached
 set_global_routing_layer_adjustment Metal2 0.4
@@ -72,6 +29,7 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas
 global_connect
 check_placement
+check_slice_diodes $diode_reach
 
 estimate_parasitics -global_routing
 report_design_area

@@ -79,7 +79,7 @@ $(TOP_PD_DIR)/4_cts.odb: $(TOP_PD_DIR)/4_cts.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/4_cts.log,flow/top/clock_tree.tcl)
 
 # diodes at the slice boundary, then global route
-$(TOP_PD_DIR)/5_1_grt.stamp: $(TOP_PD_DIR)/4_cts.odb flow/top/config.mk flow/top/open.tcl flow/top/band.tcl flow/top/global_route.tcl \
+$(TOP_PD_DIR)/5_1_grt.stamp: $(TOP_PD_DIR)/4_cts.odb flow/top/config.mk flow/top/open.tcl flow/top/band.tcl flow/top/global_route.tcl flow/top/antenna_diodes.tcl \
     $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
