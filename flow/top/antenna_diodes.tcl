@@ -51,27 +51,32 @@ proc diode_spot {block x y width} {
     return [list $x [$box yMin] [$row getOrient]]
 }
 
+# distance in um from a pin to the nearest diode on its net, empty if none
+proc diode_distance {net iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin [$iterm getBBox]
+    set nearest ""
+    foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+        set diode [[$other getInst] getBBox]
+        set dx [expr {max(0, [$pin xMin] - [$diode xMax], [$diode xMin] - [$pin xMax])}]
+        set dy [expr {max(0, [$pin yMin] - [$diode yMax], [$diode yMin] - [$pin yMax])}]
+        set distance [expr {double($dx + $dy) / $dbu}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    return $nearest
+}
+
 # Every pin must have a diode on its net within reach, also after the
 # repairs, which could split a net between a pin and its diode.
 proc check_slice_diodes {reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set farthest 0
     set farthest_pin ""
     set failed {}
-    set targets [slice_diode_targets $block]
+    set targets [slice_diode_targets [ord::get_db_block]]
     foreach target $targets {
         lassign $target net iterm
-        set pin [$iterm getBBox]
-        set nearest ""
-        foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
-            set diode [[$other getInst] getBBox]
-            set dx [expr {max(0, [$pin xMin] - [$diode xMax], [$diode xMin] - [$pin xMax])}]
-            set dy [expr {max(0, [$pin yMin] - [$diode yMax], [$diode yMin] - [$pin yMax])}]
-            set distance [expr {double($dx + $dy) / $dbu}]
-            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-        }
+        set nearest [diode_distance $net $iterm]
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         if {$nearest eq "" || $nearest > $reach} {
             lappend failed $name
@@ -87,46 +92,55 @@ proc check_slice_diodes {reach} {
     }
 }
 
-set diode_block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width [$diode_master getWidth]
+# A diode just outside the slice edge at each input, and east of each gate,
+# for every pin that has none on its net within reach. The repairs can put a
+# buffer between a pin and its diode, so this runs again after them.
+proc place_slice_diodes {reach} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set row_box [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+    set placed 0
+    foreach target [slice_diode_targets $block] {
+        lassign $target net iterm side
+        set nearest [diode_distance $net $iterm]
+        if {$nearest ne "" && $nearest <= $reach} continue
+        set pin [$iterm getBBox]
+        set outline [[$iterm getInst] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+        set y [$pin yMin]
+        switch $side {
+            south { set y [expr {[$outline yMin] - $row_height}] }
+            north { set y [$outline yMax] }
+            west { set x [expr {[$outline xMin] - $width - $row_height}] }
+            east { set x [expr {[$outline xMax] + $row_height}] }
+            gate { set x [$outline xMax]; set y [$outline yMin] }
+        }
+        set inst [odb::dbInst_create $block $master slice_diode_$::diode_count]
+        # the clamps' input nets are kept from repair, and a diode is the one load they may gain
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$inst findITerm A] connect $net
+        $net setDoNotTouch $kept
+        lassign [diode_spot $block $x $y $width] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr ::diode_count
+        incr placed
+    }
+    puts "antenna diodes: $placed placed"
+}
+
 set diode_reach 50
-foreach inst [$diode_block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
     if {[string match slice_diode_* [$inst getName]]} {
         error "antenna diodes: [$inst getName] is already placed"
     }
 }
-
-# diodes just outside the slice edge at each input, and east of each gate
-set row_box [[lindex [$diode_block getRows] 0] getBBox]
-set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
 set diode_count 0
-foreach target [slice_diode_targets $diode_block] {
-    lassign $target net iterm side
-    set pin [$iterm getBBox]
-    set outline [[$iterm getInst] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax] - $diode_width) / 2}]
-    set y [$pin yMin]
-    switch $side {
-        south { set y [expr {[$outline yMin] - $row_height}] }
-        north { set y [$outline yMax] }
-        west { set x [expr {[$outline xMin] - $diode_width - $row_height}] }
-        east { set x [expr {[$outline xMax] + $row_height}] }
-        gate { set x [$outline xMax]; set y [$outline yMin] }
-    }
-    set inst [odb::dbInst_create $diode_block $diode_master slice_diode_$diode_count]
-    # the clamps' input nets are kept from repair, and a diode is the one load they may gain
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm A] connect $net
-    $net setDoNotTouch $kept
-    lassign [diode_spot $diode_block $x $y $diode_width] x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr diode_count
-}
-puts "antenna diodes: $diode_count placed"
+place_slice_diodes $diode_reach
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -22,6 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+place_slice_diodes $diode_reach
 keep_logic_in_band
 detailed_placement
 global_route -end_incremental
