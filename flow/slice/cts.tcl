@@ -244,6 +244,27 @@ global_connect
 check_placement
 estimate_parasitics -placement
 
+# The tree gave the macro pins a leaf of their own on each tap, which they
+# left for their own buffer. The leaf goes after the repairs, because taken
+# out ahead of them it changed how they buffered rst_n, and recovery at the
+# slow corner fell from about +1.4 to +0.03 ns.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set net_name [$net getName]
+            delete_instance [$inst getName]
+            delete_net $net_name
+            incr removed
+        }
+        break
+    }
+}
+puts "clock buffers without a load removed: $removed"
+
 # reports
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
