@@ -11,10 +11,12 @@ all: slice-grt top-grt
 include tools/tools.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
+include flow/antenna.mk
 include tests/slice/slice_tests.mk
 include tests/top/top_tests.mk
 include tb/bench.mk
 include tests/netlist/netlist.mk
+include flow/handoff.mk
 
 # reference model against the direct inverse
 model-check:
@@ -44,11 +46,14 @@ ci: unit function early
 	@echo "ci: every step passed"
 
 # every level from the RTL to GDS, the whole sign-off of each, and the project's own checks on the
-# final layouts and netlists; the slice's views must exist before make reads the top's settings
+# final layouts and netlists; the slice's views must exist before make reads the top's settings, and
+# each level's hand-off views before its sign-off, which holds the committed ones equal to them
+SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) slice-final slice-views slice-clocks
-	signoff run signoff/hdm_slice.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) top-final top-gds top-check-final top-picture
-	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) top-flat
-	$(MAKE) -k netlist-checks NETLIST_TOP=$(TOP_PD_DIR)/final.v NETLIST_SLICE=$(SLICE_PD_DIR)/final.v
+	$(MAKE) slice-final slice-views slice-clocks handoff-slice-views
+	signoff run signoff/hdm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) top-final top-gds top-check-final top-picture handoff-top-views
+	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) -k -j 4 top-flat antenna-strict netlist-checks \
+	    NETLIST_TOP=$(TOP_PD_DIR)/final.v NETLIST_SLICE=$(SLICE_PD_DIR)/final.v
+	$(MAKE) handoff

@@ -51,3 +51,16 @@ reason = "The SRAM view gives A_DOUT a capacitance limit of 6.4e-14 pF, below an
 what = "unread_input"
 names = ["test_mode"]
 reason = "The reset bypass for scan lies in the top's test access, so the slice reads nothing from its own test_mode port. The port is kept because the interface lists it."
+
+# committed hand-off views, against those that make handoff-slice-views writes from this layout
+[[rebuilt]]
+committed = "views/hdm_slice.lef"
+built = "build/handoff/views/hdm_slice.lef"
+
+[[rebuilt]]
+committed = "views/hdm_slice_*.lib"
+built = "build/handoff/views/hdm_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/hdm_slice_*.sdc"
+built = "build/handoff/views/hdm_slice_*.sdc"

@@ -109,3 +109,20 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_slice0.scan_in", "u_slice1.scan_in", "u_slice2.scan_in", "u_slice3.scan_in"]
 reason = "with scan_en low every scan flop takes its functional input, so scan data reaches the slice chains only in shift, where scan_in is timed against clk"
+
+# committed hand-off views, against those that make handoff-top-views writes from this layout
+[[rebuilt]]
+committed = "views/hdm_top.lef"
+built = "build/handoff/views/hdm_top.lef"
+
+[[rebuilt]]
+committed = "views/hdm_top_*.lib"
+built = "build/handoff/views/hdm_top_*.lib"
+
+[[rebuilt]]
+committed = "views/hdm_top_*.sdc"
+built = "build/handoff/views/hdm_top_*.sdc"
+
+[[rebuilt]]
+committed = "views/hdm_top.upf"
+built = "build/handoff/views/hdm_top.upf"
