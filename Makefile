@@ -53,7 +53,11 @@ signoff:
 	$(MAKE) slice-final slice-views slice-clocks handoff-slice-views
 	signoff run signoff/hdm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) top-final top-gds top-check-final top-picture handoff-top-views
-	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) -k -j 4 top-flat antenna-strict netlist-checks \
+	$(MAKE) -k -j 6 signoff-top-run top-flat antenna-strict netlist-checks \
 	    NETLIST_TOP=$(TOP_PD_DIR)/final.v NETLIST_SLICE=$(SLICE_PD_DIR)/final.v
 	$(MAKE) handoff
+
+# the top's whole sign-off, beside the netlist checks and the antenna deck, which take single cores
+.PHONY: signoff-top-run
+signoff-top-run:
+	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
