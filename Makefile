@@ -24,6 +24,7 @@ model-check:
 
 # unit runs of the slice and the top's host port, input distribution and merge
 unit: model-check slice-tests top-tests
+	$(MAKE) -f tb/bench.mk bist-fault
 
 # sign-off groups that need only the sources, each level in its own folder
 function:

@@ -82,7 +82,8 @@
       "+test=power +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=bist +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=commands +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=test_mode +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=test_mode +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_values +seed=12 +verilator+rand+reset+1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -861,8 +861,7 @@ Bench
 ~~~~~
 
 The top-level testbench (``tb/hdm_tb.sv``) is written from the interface
-document and this one, by someone other than the RTL's author, and checks
-against its own scoreboard. The slices are tested where they stand. Each run
+document and this one, and checks against its own scoreboard. The slices are tested where they stand. Each run
 below is selected by ``+test=NAME``.
 
 .. list-table::
@@ -891,6 +890,22 @@ below is selected by ``+test=NAME``.
      - Strobes and spectra running before ``START``, strobe-to-spectrum latencies over the whole stated range, alignment after reset, and ``ERROR.SYNC_LOST`` on an empty or full FIFO. Every drift row lands where it belongs.
    * - ``commands``
      - Every row of the interface document's table of commands that meet, and the register access rules (unmapped, unaligned and sub-word accesses, read-only and write-one-to-clear fields).
+   * - ``test_mode``
+     - With ``test_mode`` high the synchronized ``rst_n`` releases earlier and after a fixed number of edges, and the host port and registers work as in functional operation.
+   * - ``reset_values``
+     - From an all-ones register state, every register reads its reset value after ``rst_n`` and ``hresetn``, again after a reset with the slices on, and the power-up after each works.
+
+Every run also reads every register against its reset value from its own
+random start, and fails on a gap in a result packet whose ``m_axis_tready``
+has been high since its first beat.
+
+A separate fault bench (``tb/hdm_bist_fault_tb.sv``, ``make -f tb/bench.mk
+bist-fault``) writes stuck-at and coupling faults into the storage of single
+SRAM models between clock edges and expects ``BIST_RESULT`` to name exactly the
+faulty macro, with ``PASS`` clear, and a clean BIST afterwards. The main bench
+cannot do this, since it must not reach inside the design. The slice's
+sign-off plants a comparator that never checks a read and requires the fault
+bench to fail on it.
 
 The exhaustive address run drives the slice's address generation alone over
 accumulate (spectrum periods 64 to 71, with an idle cycle inserted at every

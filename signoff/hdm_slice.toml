@@ -64,3 +64,10 @@ built = "build/handoff/views/hdm_slice_*.lib"
 [[rebuilt]]
 committed = "views/hdm_slice_*.sdc"
 built = "build/handoff/views/hdm_slice_*.sdc"
+
+# the fault bench writes stuck-at and coupling faults into single SRAMs, which
+# no run of the main bench may do, and expects BIST to fail on exactly those
+[[fault]]
+patch = "tests/faults/bist_compare_off.patch"
+command = "make -f tb/bench.mk bist-fault"
+says = "FAIL stuck-at 0 in slice 0 bank 1"
