@@ -6,11 +6,13 @@ export TOP_CELL_LIB_SLOW = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p0
 export TOP_CELL_LIB_FAST = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TOP_RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# slice views, from the slice's own flow
+# slice views, from the slice's own flow. They are set, not defaulted, so that
+# a make called from make signoff, whose parent found no views yet and
+# exported the interim ones, takes the slice's own views once they exist.
 TOP_SLICE_VIEWS ?= build/hdm_slice/views
-export TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/hdm_slice.lef
-export TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/hdm_slice_slow_1p08V_125C.lib
-export TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib
+export TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/hdm_slice.lef
+export TOP_SLICE_LIB_SLOW := $(TOP_SLICE_VIEWS)/hdm_slice_slow_1p08V_125C.lib
+export TOP_SLICE_LIB_FAST := $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib
 
 # floorplan
 export TOP_ASPECT = 1.3
