@@ -10,30 +10,57 @@ the specification.
 Views
 -----
 
-The Makefile builds all views from a clean checkout. None is committed.
+``make handoff`` gathers every view of the signed-off build into
+``build/handoff``, with a manifest of their checksums and of the commit they
+were built from. The text views are also committed in ``views/``, and each
+level's whole sign-off run holds them equal to the ones that the flow has just
+built. The GDS, netlists and parasitics are build products only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 52 30
 
    * - View
      - Contents
+     - Made from
    * - GDS
      - The block with its slices and the 16 SRAMs merged in, ready for the chip's own DRC and LVS.
+     - The top's final DEF, the slice's GDS and the kit's cell and SRAM layouts
    * - LEF
-     - The block's abstract, with signal pins on their edges, the TopMetal2 supply taps as pins of ``VDD``, ``VDD_SW`` and ``VSS``, and obstructions on every layer up to TopMetal1 except in the keep-out.
+     - The block's abstract, with signal pins on their edges, the TopMetal2 taps as pins of ``VDD`` (4), ``VDD_SW`` (6) and ``VSS`` (6), the rest of the TopMetal2 straps as obstruction, and obstructions on every layer from Metal1 to TopMetal1 except in the keep-out.
+     - The routed top, with the taps that sign-off takes as power sources
    * - Liberty
      - One timing model for each corner: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+     - The routed top with that corner's parasitics and the slice's model of that corner, one session a corner, from the functional constraints without the driving cell
    * - Netlist
-     - The final Verilog netlist of the top, with scan stitched, and of ``hdm_slice``.
+     - The final Verilog netlists of the top and of ``hdm_slice``, with scan stitched.
+     - The final layouts
    * - SPEF
-     - Parasitics of the final layout at each corner, maximum RC with the slow corner and minimum RC with the fast.
+     - Parasitics of each level at each corner, maximum RC with the slow corner and minimum RC with the fast.
+     - Extraction with the kit's rules, capacitance 12% up and down for the two outer corners
    * - SDC
-     - One file for each mode: ``func``, ``shift`` and ``sleep``.
+     - One file for each mode: ``func``, ``shift`` and ``sleep``, and the slice's ``func`` and ``shift``.
+     - The committed constraints, with the common part written in
    * - UPF
      - The domains ``PD_TOP`` and ``PD_SLICE``, their supplies and the isolation rules mapped to the clamp instances.
+     - The committed UPF
    * - Slice abstracts
      - LEF, Liberty and GDS of ``hdm_slice``, for flat checks at chip level.
+     - The routed slice, one session a corner
+   * - Check results
+     - The clamp and UPF report, the gate-level power-cycle logs, the BIST log on all 16 SRAMs and the views check.
+     - The final netlists and views
+
+The timing models include the block's 5% derates in their setup and hold
+values but not in their delay arcs, and carry no clock uncertainty, so the
+chip applies its own derates and uncertainty to the arcs. The bounds on
+``scan_out`` outside shift are path exceptions that the models leave out.
+Every constraint file finds the mean clock arrival at the port registers with
+the sign-off command's helper ``at_mean_arrival``, and a tool without it needs
+a replacement that gives the same reference. ``make check-views`` places the
+block from its LEF and slow-corner Liberty in a larger die and times one path
+into ``s_axis_tdata[0]`` and one from ``m_axis_tdata[0]``. The model's arcs lie
+within 30 ps of the block's flat timing.
 
 Supplies and taps
 -----------------
@@ -124,37 +151,74 @@ Scan and test
 ``test_mode``, ``scan_en``, ``scan_in[20:0]`` and ``scan_out[20:0]`` are on the
 south edge, and the interface document gives the order of the chains. Scan test
 needs both rails on. ``test_mode`` gives the tester control of the asynchronous
-resets and releases the clamps. The chain lengths are known only after stitching and must
-be taken from the final netlist. Memory BIST needs no test pin, because it is
-started and read over AHB-Lite.
+resets and releases the clamps. Memory BIST needs no test pin, because it is
+started and read over AHB-Lite. The chains of the final netlist have these
+lengths, in scan cells:
 
-Estimates and measurements
---------------------------
+.. list-table::
+   :header-rows: 1
 
-The figures below rest on planning estimates and are replaced by measured
-values as the flow reaches each stage. Each is derived in the specification, in
-the section named.
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 15 (four in each slice, slice 0 first)
+     - ``clk``
+     - 461, with 462 in chains 3, 7, 11 and 15
+   * - 16 to 19 (top)
+     - ``clk``
+     - 769
+   * - 20 (top)
+     - ``hclk``
+     - 68
+
+
+Obligations of the chip
+-----------------------
+
+The block leaves these to the chip, and its sign-off does not cover them:
+
+* Metal fill and the density rules. The block carries no fill, and its
+  sign-off does not check density.
+* The kit's extra DRC rules, which a release of over 10,000 cells leaves out.
+  The block passes the kit's main rules.
+* The release of ``hresetn`` synchronous to ``hclk``, as AMBA requires. The
+  block does not synchronize it.
+* A fall of ``pwr_good`` at least 10 ns before ``VDD_SW`` leaves its
+  operating range, as described under Power sequence.
+* Derates and clock uncertainty on the arcs of the timing models, and the
+  chip's own clock tree to ``clk`` and ``hclk`` with the insertion delay that
+  the models carry.
+* A replacement for ``at_mean_arrival`` in the constraints, where the chip's
+  timer lacks it.
+
+Sign-off figures
+----------------
+
+The figures of release 1.0 come from one ``make signoff`` from a clean
+checkout of commit 520f6ac, whose whole sign-off runs passed at both levels.
+The release notes list the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Basis of the estimate
-     - Section
-   * - Cells of a slice and of the top
-     - Planned counts
-     - Levels and units
-   * - Slice outline and side margins
-     - Average cell area after repair, bus track use
-     - Floorplan
-   * - Die size, band height and result corridor
-     - Slice outline
-     - Floorplan
-   * - Frame time
-     - Drain and merge latency
-     - Cycle budget
-   * - Wire delay in the north channel
-     - Channel length
-     - Timing
-
-Measured results are listed in the README, with the run that produced each.
+     - ``hdm_slice``
+     - ``hdm_top``
+   * - Setup slack, slow corner (ns)
+     - +1.393
+     - +1.120
+   * - Hold slack, fast corner (ns)
+     - +0.076
+     - +0.120
+   * - Flat timing, worst setup and hold (ns)
+     - 
+     - +0.965 slow, +0.059 fast
+   * - Static IR drop
+     - ``VDD_SW`` 0.107%, ``VSS`` 0.146%
+     - ``VDD`` 0.148%, ``VDD_SW`` 0.360%, ``VSS`` 0.210%
+   * - Power in the transform window (mW)
+     - 18.6
+     - 95.4 with the slices
+   * - Clock-pin slew, typical (ps)
+     - 113
+     - 101

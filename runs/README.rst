@@ -120,8 +120,58 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 3,990 x 3,069 um die
      - top_clamp_buffers.rst, top/signoff_hdm_top.txt
+   * - slice
+     - bank cells kept in their bands, parasitics by corner
+     - global route
+     - +1.344
+     - 0
+     - +0.088
+     - 189, then 0
+     - not run
+     - 53.7% utilization
+     - slice/pin_channels.rst
+   * - slice
+     - whole sign-off on that layout
+     - SIGNOFF FAIL (record only)
+     - +1.355
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 185,780 um2 of cells
+     - slice/pin_channels.rst
+   * - top
+     - rebuilt on the slice's views by corner, scan inputs held in the layout
+     - flat timing
+     - +0.918
+     - 0
+     - +0.078
+     - 0
+     - 0 (router)
+     - 
+     - top/flat_timing.rst
+   * - top
+     - stricter antenna deck, diodes by script
+     - antenna deck
+     - 
+     - 
+     - 
+     - 0
+     - 0 markers over 220
+     - 
+     - top/antennas.rst
+   * - both
+     - release build: make signoff from a clean checkout, with --record
+     - SIGNOFF PASS at both levels
+     - see README
+     - 0
+     - see README
+     - 0
+     - 0
+     - 
+     - slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
 
-The slice's detailed routing started from 189 tracks of global-route overflow
-in the corners of the outer banks' pin channels, against the rule to route only
-without overflow. The router finished with no violation, and the overflow was
-not driven to zero first.
+The slice's detailed routing of the earlier runs started from 189 tracks of
+global-route overflow in the corners of the outer banks' pin channels. Since
+the bank cells are kept in their bands, global routing ends with no overflow
+and detailed routing starts from it.

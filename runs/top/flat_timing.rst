@@ -3,10 +3,11 @@ Flat timing across the hierarchy
 
 ``make top-flat`` times the top's final netlist linked with the slice's final
 netlist in all four places, with each level's parasitics (the slices' by
-``read_spef -path``), in every mode at the slow and the fast corner. It takes
-sign-off's netlists and SPEF where a whole run of each level has left them, and
-the flows' own extraction (nominal RC) otherwise. The first two runs below
-used the flows' own files, the last sign-off's.
+``read_spef -path``), in every mode at the slow and the fast corner. It now
+reads both flows' final netlists and their parasitics of the same corner
+(maximum RC at the slow corner, minimum RC at the fast one). The first runs
+below took one nominal extraction for both corners, or sign-off's files, as
+noted.
 
 Port hold at the fast corner
 ----------------------------
@@ -57,6 +58,49 @@ timing owns. Sleep mode reads as func. The last shift figure, 0.031 ns, is the
 same shift of reference on a top chain's scan input (``scan_in[19]`` to the
 merge's first scan flop), which the layout's extra hold leaves out because
 scan inputs carry no hold in the functional mode.
+
+Parasitics by corner
+--------------------
+
+Each level now writes slow, typical and fast parasitics, with the extracted
+capacitance 12% up and 12% down for the outer corners, and the slice's timing
+views are written from the file of their own corner. On the top rebuilt on
+those views, flat shift hold at the fast corner fell to 0.001 ns, from
+``scan_in[16]`` to ``u_band0.res_data[28]``. The functional constraints cut
+hold from the scan inputs, so the layout had never repaired them, and the flat
+mean arrival moved with the slices' new tree. The layout now times the scan
+inputs' hold against the shift budget less 0.3 ns, as it does for the clk
+inputs. Flat timing also reports the worst hold from each of the two input
+groups on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - func slow setup / hold (ns)
+     - func fast setup / hold (ns)
+     - shift fast hold (ns)
+     - spectra / scan inputs, fast hold (ns)
+   * - slice views by corner, top rebuilt
+     - 0.653 / 0.169
+     - 3.214 / 0.078
+     - 0.001
+     - not reported
+   * - scan inputs held in the layout
+     - 0.918 / 0.169
+     - 3.403 / 0.078
+     - 0.078
+     - 0.320 / 0.302
+   * - release build from a clean checkout (slice's loadless leaves removed, diodes by script)
+     - 0.965 / 0.172
+     - 3.508 / 0.059
+     - 0.059
+     - 0.225 / 0.231
+
+The worst fast-corner hold of the last row, 0.059 ns, is inside a slice, from
+a bank's ``din_q`` register to its SRAM. The slice's own sign-off run reads
++0.076 ns as its worst hold at the fast corner, so flat timing reads about
+17 ps less than the slice alone, and the slice keeps that margin.
 
 Bad input
 ---------

@@ -1,6 +1,14 @@
 Top sign-off
 ============
 
+The release 1.0 build, from one ``make signoff`` of a clean checkout, passed
+the top's whole run with ``--record`` (``signoff_hdm_top.txt``): setup
++1.120 ns at the slow corner, hold +0.120 ns at the fast corner, IR drop
+``VDD`` 0.148%, ``VDD_SW`` 0.360% and ``VSS`` 0.210%, and 95.4 mW, of which
+74.5 mW are the slices' own runs (4 x 18.61 mW). The rest of this record
+describes the first layouts, before the slices' views were written per
+corner.
+
 The top was first signed off on the layout built from the slice's views and GDS
 of the slice's passing whole run. That layout was then changed to keep repair
 buffers off the slice outputs (see the record of the clamp check), and the
