@@ -56,7 +56,7 @@ values but not in their delay arcs, and carry no clock uncertainty, so the
 chip applies its own derates and uncertainty to the arcs. The bounds on
 ``scan_out`` outside shift are path exceptions that the models leave out.
 Every constraint file finds the mean clock arrival at the port registers with
-the sign-off command's helper ``at_mean_arrival``, and a tool without it needs
+the sign-off command's procedure ``at_mean_arrival``, and a tool without it needs
 a replacement that gives the same reference. ``make check-views`` places the
 block from its LEF and slow-corner Liberty in a larger die and times one path
 into ``s_axis_tdata[0]`` and one from ``m_axis_tdata[0]``. The model's arcs lie
