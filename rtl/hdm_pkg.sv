@@ -1,7 +1,7 @@
 package hdm_pkg;
 
   // sizing
-  localparam int LANES = 1;
+  localparam int LANES = 2;
   localparam int SLICES = 4;
   localparam int RESULT_CREDITS = 16;
   localparam int RECORD_DEPTH = 8;
