@@ -44,6 +44,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement, so the functional logic is compared with scan_en low"
 
+# the two-lane speed grade: two butterfly lanes a slice, and every frame
+# transformed and streamed out within the two-lane bound
+[[goal]]
+figure = "release_lanes"
+value = "bench_butterfly_lanes"
+min = 2
+
+[[goal]]
+figure = "release_frame_cycles"
+value = "bench_frame_cycles"
+max = 25000
+
 # the power window is the transform of a dense random frame in all four slices
 [power]
 from_ns = "transform_from_ns"
