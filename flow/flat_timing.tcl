@@ -1,6 +1,7 @@
 # Flat timing of hdm_top with the four slices' own netlists and parasitics in
-# place of their timing views, one corner a session, every mode.
+# place of their timing views, one mode and one corner a session.
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
@@ -16,52 +17,46 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design hdm_top
 
-# the port budgets count from the tree, as in sign-off
-set ::clock_tree_built 1
-set modes {func shift sleep}
-foreach mode $modes {
-    read_sdc -mode $mode constraints/hdm_top_$mode.sdc
-}
-foreach mode $modes {
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries
-}
-
+# The SDC picks the reference register of the port budgets from the clock
+# arrivals when it is read, so the parasitics go in first, as in sign-off.
 read_spef $::env(FLAT_TOP_SPEF)
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
+# the port budgets count from the tree, as in sign-off
+set ::clock_tree_built 1
+read_sdc constraints/hdm_top_$mode.sdc
+set_propagated_clock [all_clocks]
+
 set failed 0
 set reports $::env(FLAT_OUT)
-foreach scene [sta::scenes] {
-    set mode [lindex [split [$scene name] _] 0]
-    set_mode $mode
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts [format "flat: %-6s %-5s setup %7.3f ns hold %7.3f ns" $mode $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} { incr failed }
-    report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 3 -format full_clock_expanded \
-        -digits 3 > $reports/${mode}_${corner}_setup.rpt
-    report_checks -scenes ${mode}_$corner -path_delay min -group_path_count 3 -format full_clock_expanded \
-        -digits 3 > $reports/${mode}_${corner}_hold.rpt
-    check_setup -verbose > $reports/${mode}_${corner}_check_setup.rpt
-}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "flat: %-6s %-5s setup %7.3f ns hold %7.3f ns" $mode $corner $setup $hold]
+if {$setup < 0 || $hold < 0} { incr failed }
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > $reports/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > $reports/${mode}_${corner}_hold.rpt
+check_setup -verbose > $reports/${mode}_${corner}_check_setup.rpt
 
 # ports whose hold the layout allows for with a lead of the clock
-foreach {mode label ports} {func spectra {s_axis_tdata* s_axis_tvalid s_axis_tlast} shift scan scan_in*} {
-    set_mode $mode
+set lead_ports {func {spectra {s_axis_tdata* s_axis_tvalid s_axis_tlast}} shift {scan scan_in*}}
+if {[dict exists $lead_ports $mode]} {
+    lassign [dict get $lead_ports $mode] label ports
     set report $reports/${mode}_${corner}_hold_$label.rpt
-    report_checks -scenes ${mode}_$corner -from [get_ports $ports] -path_delay min -digits 3 > $report
+    report_checks -from [get_ports $ports] -path_delay min -digits 3 > $report
     set file [open $report]
     set found [regexp -line {^\s*(-?[0-9.]+)\s+slack} [read $file] -> slack]
     close $file
-    if {!$found} {
+    if {$found} {
+        puts [format "flat: %-6s %-5s hold %7.3f ns from the %s inputs" $mode $corner $slack $label]
+        if {$slack < 0} { incr failed }
+    } else {
         puts "flat: no $label input path found in $report"
         incr failed
-        continue
     }
-    puts [format "flat: %-6s %-5s hold %7.3f ns from the %s inputs" $mode $corner $slack $label]
-    if {$slack < 0} { incr failed }
 }
 
 exit [expr {$failed ? 1 : 0}]

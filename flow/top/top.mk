@@ -136,18 +136,19 @@ top-check-final: $(TOP_PD_DIR)/final.def
 	    grep -E "^(PASS|FAIL)|floorplan check" $(TOP_PD_DIR)/reports/check_floorplan_final.rpt; exit $$status
 
 # Flat timing across the hierarchy, on both levels' final netlists and their
-# parasitics of the same corner
-flat_corners = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+# parasitics of the same corner, one session for each mode and corner
+flat_corners = slow fast
+flat_modes = func shift sleep
 top-flat:
-	mkdir -p $(TOP_PD_DIR)/flat
-	failed=0; for pair in $(flat_corners); do \
-	    corner=$${pair%%:*}; \
-	    ( env FLAT_CORNER=$$corner FLAT_OUT=$(TOP_PD_DIR)/flat FLAT_THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) \
+	rm -rf $(TOP_PD_DIR)/flat && mkdir -p $(TOP_PD_DIR)/flat
+	failed=0; for corner in $(flat_corners); do for mode in $(flat_modes); do \
+	    log=$(TOP_PD_DIR)/flat/$${mode}_$$corner.log; \
+	    ( env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(TOP_PD_DIR)/flat FLAT_THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) \
 	        FLAT_TOP_NETLIST=$(TOP_PD_DIR)/final.v FLAT_SLICE_NETLIST=$(SLICE_PD_DIR)/final.v \
 	        FLAT_TOP_SPEF=$(TOP_PD_DIR)/final_$$corner.spef FLAT_SLICE_SPEF=$(SLICE_PD_DIR)/final_$$corner.spef \
-	        $(call layout,$(TOP_PD_DIR)/flat/$$corner.log,flow/flat_timing.tcl) ) || failed=1; \
-	    grep -h "^flat:\|^\[ERROR" $(TOP_PD_DIR)/flat/$$corner.log; \
-	done; \
+	        $(call layout,$$log,flow/flat_timing.tcl) ) || failed=1; \
+	    grep -h "^flat:\|^\[ERROR" $$log; \
+	done; done; \
 	test $$failed = 0 && echo "flat timing: every mode and corner met" || { echo "flat timing: FAILED"; exit 1; }
 
 # the top's whole sign-off, run after the slice's own on the same GDS and RTL
