@@ -5,9 +5,12 @@ Flat timing across the hierarchy
 netlist in all four places, with each level's parasitics (the slices' by
 ``read_spef -path``), in every mode at the slow and the fast corner. It now
 reads both flows' final netlists and their parasitics of the same corner
-(maximum RC at the slow corner, minimum RC at the fast one). The first runs
-below took one nominal extraction for both corners, or sign-off's files, as
-noted.
+(maximum RC at the slow corner, minimum RC at the fast one), and times each
+mode and corner in a session of its own with the parasitics read before the
+constraints, as sign-off does. The first runs below took one nominal
+extraction for both corners, or sign-off's files, as noted. Every run before
+the section on the reference register read all modes' constraints in one
+session per corner, ahead of the parasitics.
 
 Port hold at the fast corner
 ----------------------------
@@ -91,16 +94,111 @@ groups on its own.
      - 3.403 / 0.078
      - 0.078
      - 0.320 / 0.302
-   * - release build from a clean checkout (slice's loadless leaves removed, diodes by script)
+   * - first clean ``make signoff``, from a checkout of e192e8c (top laid out on the interim slice abstract)
      - 0.965 / 0.172
      - 3.508 / 0.059
      - 0.059
      - 0.225 / 0.231
+   * - release build, ``make signoff`` from a clean checkout of 520f6ac (slice's loadless leaves removed, diodes by script)
+     - 0.965 / 0.172
+     - 3.356 / 0.059
+     - 0.059
+     - 0.328 / 0.323
 
-The worst fast-corner hold of the last row, 0.059 ns, is inside a slice, from
-a bank's ``din_q`` register to its SRAM. The slice's own sign-off run reads
-+0.076 ns as its worst hold at the fast corner, so flat timing reads about
-17 ps less than the slice alone, and the slice keeps that margin.
+The release 1.0 documents first gave the figures of the row before the last
+as the release build's. That row comes from the first clean ``make
+signoff``, which started before 520f6ac and so laid the top out on the
+interim slice abstract (13,863 cells after synthesis against the release
+build's 13,801). Its top sign-off failed on ``rebuilt``, and the release
+build was started again from 520f6ac. The slice is the same in both, so
+slow setup and fast hold, whose worst paths lie inside a slice, agree, while
+the paths through the top's own ports differ. A later clean ``make signoff``
+of 6f40eb2, with the same sources, gave the release build's figures again.
+
+The worst fast-corner hold of the last two rows, 0.059 ns, is inside a slice,
+from a bank's ``din_q`` register to its SRAM. The slice's own sign-off run
+reads +0.076 ns as its worst hold at the fast corner, so flat timing reads
+about 17 ps less than the slice alone, and the slice keeps that margin.
+
+Reference register of the port budgets
+--------------------------------------
+
+``make top-flat`` was run four times on a copy of the release build (twice at
+four threads, once at one and once at two). Every report was the same byte
+for byte, so the script repeats on one build, and the figures of the release
+row above are what it gives there.
+
+Those runs still differed from sign-off in the order of reading. The port
+budgets count from the register nearest the mean clock arrival, which
+``at_mean_arrival`` picks while the SDC is read. The script read all three
+modes' SDC before any SPEF, so the register was chosen from arrivals without
+wires. Sign-off reads the SPEF first, and each mode in a session of its own.
+Flat, the two orders pick different slice registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Reference register of ``clk``
+     - Early arrival, fast (ns)
+   * - SDC before SPEF
+     - ``u_slice1/g_bank[0].u_sram.dout[0]``
+     - 1.251
+   * - SPEF before SDC
+     - ``u_slice2/g_bank[3].u_sram.dout[47]``
+     - 1.194
+
+The same hold path from the spectra inputs, before and after::
+
+       1.251    1.251   clock network delay (propagated)
+       0.000    1.251 v input external delay
+       ...
+                0.328   slack (MET)
+
+       1.194    1.194   clock network delay (propagated)
+       0.000    1.194 v input external delay
+       ...
+                0.270   slack (MET)
+
+The script now loads one corner and one mode a session, reads the SPEF of
+both levels, then the SDC with the tree built, and propagates every clock.
+Single-mode sessions in the old order gave the old figures exactly, so the
+three modes of one session carried nothing over between them. The order
+alone moves the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the release build (ns)
+     - All modes in one session, SDC first
+     - One mode a session, SPEF first
+   * - func and sleep, slow setup / hold
+     - 0.965 / 0.172
+     - 0.965 / 0.172
+   * - shift, slow setup / hold
+     - 2.504 / 0.172
+     - 2.504 / 0.172
+   * - spectra / scan inputs, slow hold
+     - 0.840 / 0.763
+     - 0.859 / 0.782
+   * - func and sleep, fast setup / hold
+     - 3.356 / 0.059
+     - 3.416 / 0.059
+   * - shift, fast setup / hold
+     - 6.814 / 0.059
+     - 6.814 / 0.059
+   * - spectra / scan inputs, fast hold
+     - 0.328 / 0.323
+     - 0.270 / 0.266
+
+OpenSTA, with sign-off's own helper and the same files, gave +3.417 ns fast
+func setup and +0.269 and +0.266 ns fast hold from the spectra and scan inputs
+in the new order, and +3.358 and +0.326 ns in the old one. Three runs of the
+new script (at four, four and two threads) wrote identical reports. The
+fast-corner hold from the top's ports is 57 to 58 ps less than the old script
+showed, and still positive. Sign-off itself times the top on the slice's
+timing models, so it was not compared flat. The first clean build no longer
+exists, so its figures were not taken again with the new script.
 
 Bad input
 ---------
