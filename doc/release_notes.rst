@@ -70,7 +70,7 @@ The project's own checks on the same build:
    * - Check
      - Result
    * - Flat timing, every mode at both corners
-     - func, shift and sleep met at both corners: setup +0.965 ns slow, hold +0.059 ns fast; spectra and scan inputs +0.225 and +0.231 ns of hold fast
+     - func, shift and sleep met at both corners: setup +0.965 ns slow, hold +0.059 ns fast; spectra and scan inputs +0.328 and +0.323 ns of hold fast (corrected: +0.225 and +0.231 ns came from an earlier clean build, see Flat timing across the hierarchy, Parasitics by corner)
    * - Stricter antenna deck on the merged GDS
      - 0 markers on the merged GDS
    * - Slice outputs clamped, UPF consistent with the netlist

@@ -33,7 +33,7 @@ folder (`runs/release.txt`). Timing is at the slow corner (slow_1p08V_125C) for 
 | Core clock, setup | 104 MHz (9.615 ns), 3% uncertainty | slice +1.393 ns, top +1.120 ns worst slack | whole sign-off of each level |
 | Hold | 50 ps uncertainty, slow and fast corners | slice +0.076 ns, top +0.120 ns | whole sign-off of each level |
 | Modes | func and shift with the slices on, sleep at the top | all timed at three corners, none negative; sleep `check_setup` clean | whole sign-off (slack, constrained) |
-| Flat timing across the hierarchy | no negative slack | func, shift and sleep met at both corners: setup +0.965 ns slow, hold +0.059 ns fast; spectra and scan inputs +0.225 and +0.231 ns of hold fast | `make top-flat` |
+| Flat timing across the hierarchy | no negative slack | func, shift and sleep met at both corners: setup +0.965 ns slow, hold +0.059 ns fast; spectra and scan inputs +0.328 and +0.323 ns of hold fast (corrected: +0.225 and +0.231 ns came from an earlier clean build, see `runs/top/flat_timing.rst`, Parasitics by corner) | `make top-flat` |
 | AHB-Lite clock and crossings | 50 MHz, asynchronous, bounded by 9.6 ns | crossings and bounds pass | top sign-off (crossings, sdc, constrained) |
 | Scan shift | 25 MHz | shift setup slice +25.67 ns, top +2.639 ns | whole sign-off |
 | Port budgets | spectra 3.8 ns, results 4.3 ns, gate pulse 3.4 ns, AHB-Lite 10 ns | sdc and slack pass | top sign-off |
