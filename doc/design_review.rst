@@ -80,7 +80,7 @@ Findings
    * - R12
      - The locked cell counts are twice the estimates, so a slice of 48,000 cells, three times its estimate, would pass the size check.
      - high as raised
-     - None to the limits. The ceiling is set at twice the estimate on purpose, because synthesis settings alone move the count by half. The project reports its own count against the planned sizes, sets ``LANES`` to come nearest, and corrects the planned size of a design that stays off the estimate, without padding or cutting logic.
+     - None to the limits. The ceiling is set at twice the estimate on purpose, because synthesis settings alone move the count by half. The project reports its own count against the planned sizes, and corrects the planned size of a design that stays off the estimate, without padding or cutting logic. ``LANES`` was first set to come nearest the planned size, which gave one lane. It is now 2, because the 25,000-cycle frame bound needs two lanes and two lanes came out 121 cells smaller.
      - Cell count of the first synthesis, in the run table and the README.
    * - R13
      - The band height rule could put the keep-out under slice 3. With the band sized by the keep-out alone, 1.3:1 gave a width of 3.90 mm against 4.12 mm needed, and with 0.49 mm2 of cells a slice the keep-out lay under slice 3 and the result pins had no way out.

@@ -309,7 +309,8 @@ then empty.
 
 From the last accepted input beat of a frame to its last result beat, with
 ``m_axis_tready`` held high, takes at most 25,000 cycles with two butterfly lanes
-and at most 39,336 with one (``CAPABILITY.LANES``).
+and at most 39,336 with one (``CAPABILITY.LANES``). The block has two lanes, and
+a dense frame takes 22,576 cycles.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -372,7 +373,7 @@ Reserved bits read 0.
      - ``CAPABILITY``
      - RO
      - see fields
-     - [1:0] ``LANES`` (butterfly lanes per slice, 1 or 2), [7:4] ``SLICES`` = 4, [15:8] ``RECORDS`` = 8 (strobe record FIFO depth).
+     - [1:0] ``LANES`` (butterfly lanes per slice, 1 or 2) = 2, [7:4] ``SLICES`` = 4, [15:8] ``RECORDS`` = 8 (strobe record FIFO depth). The register reads 0x00000842.
    * - 0x008
      - ``COMMAND``
      - WO, reads 0

@@ -137,10 +137,12 @@ and all other units, on ``VDD``.
 
 The planned sizes are 16,000 cells for a slice and 14,000 for the top. They are
 planning estimates, and the count of the first synthesis is reported against
-them. ``LANES`` is the sizing parameter. It is set at the first synthesis to
-whichever value brings the slice nearest its planned size. With one lane
-the frame bound grows by 14,336 cycles, which the interface document allows
-(Results).
+them. ``LANES`` is the sizing parameter. With one lane the frame bound grows by
+14,336 cycles, which the interface document allows (Results). The block is
+built with two lanes, which the 25,000-cycle bound needs. At synthesis two
+lanes gave 6,306 cells and 130,692 um2 of cells a slice, and one lane 6,427
+cells and 134,030 um2, because the single lane needs an extra pipeline stage
+and a half-select on its operands. Release 1.0 had one lane.
 
 Slice interface
 ---------------
@@ -402,6 +404,9 @@ adds only its pipeline depth to the bound.
    * - Bound
      - 25,000
      - 39,336
+   * - Measured, bench workload run
+     - 22,576
+     - 36,912
 
 Timing
 ------
