@@ -17,7 +17,8 @@ HANDOFF_TOP_SPEF ?= final_%.spef
 HANDOFF_SLICE_SPEF ?= final_%.spef
 handoff_spef = $(1)/$(subst %,$(call handoff_short,$(2)),$(3))
 
-.PHONY: handoff handoff-slice-views handoff-top-views update-views check-views check-views-negative
+.PHONY: handoff handoff-slice-views handoff-top-views update-views check-views check-views-negative \
+    check-handoff-sdc check-handoff-sdc-negative
 
 # constraints of each mode at each corner
 handoff_top_modes = func shift sleep
@@ -36,7 +37,7 @@ handoff_build = $(HANDOFF)/gds/hdm_top.gds $(HANDOFF)/gds/hdm_slice.gds \
     $(foreach corner,$(handoff_corners),$(HANDOFF)/spef/hdm_top_$(corner).spef $(HANDOFF)/spef/hdm_slice_$(corner).spef)
 
 handoff_checks = $(HANDOFF)/checks/clamp_upf.log $(HANDOFF)/checks/power.log $(HANDOFF)/checks/failure.log \
-    $(HANDOFF)/checks/bist.log $(HANDOFF)/checks/views.log
+    $(HANDOFF)/checks/bist.log $(HANDOFF)/checks/views.log $(HANDOFF)/checks/sdc.log $(HANDOFF)/checks/sdc_negative.log
 
 # Views that each level's whole sign-off compares with the committed ones.
 # Constraint files under names that the hand-off no longer writes are
@@ -178,9 +179,10 @@ $(HANDOFF)/checks/%.log: $(HANDOFF_GATE)/%.log $(handoff_top)/final.v $(handoff_
 # the top's views against its flat timing at the slow corner
 CHECK_VIEWS_CORNER = slow_1p08V_125C
 CHECK_VIEWS_PORTS = s_axis_tdata[0] m_axis_tdata[0]
+CHECK_VIEWS_TOLERANCE = 0.03
 check_views_env = env CHECK_THREADS=$(THREADS) \
     CHECK_INPUT='$(word 1,$(CHECK_VIEWS_PORTS))' CHECK_OUTPUT='$(word 2,$(CHECK_VIEWS_PORTS))' \
-    CHECK_TOLERANCE=0.03 CHECK_TAPS="VDD 4 VDD_SW 6 VSS 6" CHECK_KEEPOUT=$(TOP_KEEPOUT) \
+    CHECK_TOLERANCE=$(CHECK_VIEWS_TOLERANCE) CHECK_TAPS="VDD 4 VDD_SW 6 VSS 6" CHECK_KEEPOUT=$(TOP_KEEPOUT) \
     CHECK_SDC=$(HANDOFF_WORK)/hdm_top_views.sdc TOP_RC_TCL=$(TOP_RC_TCL)
 
 # $(call check_views,lef,liberty,folder), one shell command, verdict in folder/flat.log
@@ -235,3 +237,72 @@ check-views-negative: $(handoff_views)/hdm_top.lef $(handoff_views)/hdm_top_$(CH
 	! ( $(call check_views,$(handoff_views)/hdm_top.lef,$(HANDOFF_WORK)/negative/doubled.lib,$(HANDOFF_WORK)/negative) )
 	grep -E '^FAIL output_late' $(HANDOFF_WORK)/negative/flat.log
 	@echo "check-views failed on the doubled arc, as it must"
+
+# The hand-off constraints of every corner, read with none of the sign-off
+# command's files by the block's timing views and by both levels' netlists,
+# and the top's ports timed in func against sign-off's own reading.
+check_sdc_env = env CHECK_THREADS=$(THREADS) CHECK_TOLERANCE=$(CHECK_VIEWS_TOLERANCE) \
+    CHECK_INPUT='$(word 1,$(CHECK_VIEWS_PORTS))' CHECK_OUTPUT='$(word 2,$(CHECK_VIEWS_PORTS))'
+check_sdc_cells = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+check_sdc_flat_libs = $(call check_sdc_cells,$(1)) \
+    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(subst m40C,m55C,$(1)).lib
+
+# $(call check_sdc_run,session,folder,corner,settings)
+check_sdc_run = ( $(check_sdc_env) CHECK_OUT=$(2)/$(3) $(4) \
+    $(call layout,$(2)/$(3)/$(1).log,flow/check_handoff_sdc.tcl) ) > /dev/null || failed=1; \
+    grep -h -E '^(pass|FAIL) |^check_handoff_sdc: ' $(2)/$(3)/$(1).log >> $(2)/summary.log; \
+    grep -q -E '^check_handoff_sdc: [a-z_]+ [0-9]+ passed, [0-9]+ failed$$' $(2)/$(3)/$(1).log \
+    || { echo "FAIL $(1) session at $(3) ended before its verdict, see $(2)/$(3)/$(1).log" >> $(2)/summary.log; failed=1; };
+
+# $(call check_handoff_sdc,folder of the constraints,folder), one shell command, verdicts in folder/summary.log
+define check_handoff_sdc
+rm -rf $(2) && mkdir -p $(foreach corner,$(handoff_corners),$(2)/$(corner)) && failed=0; \
+	$(foreach corner,$(handoff_corners),echo "check_handoff_sdc: corner $(corner)" >> $(2)/summary.log; \
+	$(call check_sdc_run,hdm_slice,$(2),$(corner),CHECK_STEP=block CHECK_CELL=hdm_slice \
+	    CHECK_LIBS="$(call check_sdc_cells,$(corner)) $(handoff_views)/hdm_slice_$(corner).lib" \
+	    CHECK_SDCS="$(foreach mode,$(handoff_slice_modes),$(mode) $(1)/hdm_slice_$(mode)_$(corner).sdc)" CHECK_TIMED=) \
+	$(call check_sdc_run,hdm_top,$(2),$(corner),CHECK_STEP=block CHECK_CELL=hdm_top \
+	    CHECK_LIBS="$(call check_sdc_cells,$(corner)) $(handoff_views)/hdm_top_$(corner).lib" \
+	    CHECK_SDCS="$(foreach mode,func shift,$(mode) $(1)/hdm_top_$(mode)_$(corner).sdc)" CHECK_TIMED=func) \
+	$(call check_sdc_run,flat,$(2),$(corner),CHECK_STEP=flat CHECK_LIBS="$(call check_sdc_flat_libs,$(corner))" \
+	    CHECK_SDCS="$(foreach mode,$(handoff_top_modes),$(mode) $(1)/hdm_top_$(mode)_$(corner).sdc)" CHECK_TIMED=func \
+	    CHECK_TOP_NETLIST=$(HANDOFF)/netlist/hdm_top.v CHECK_SLICE_NETLIST=$(HANDOFF)/netlist/hdm_slice.v \
+	    CHECK_TOP_SPEF=$(HANDOFF)/spef/hdm_top_$(corner).spef CHECK_SLICE_SPEF=$(HANDOFF)/spef/hdm_slice_$(corner).spef) \
+	$(call check_sdc_run,reference,$(2),$(corner),CHECK_STEP=reference CHECK_LIBS="$(call handoff_view_libs,$(corner))" \
+	    CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(handoff_slice_views)/hdm_slice.lef" \
+	    CHECK_DB=$(handoff_top)/final.odb CHECK_TOP_SPEF=$(HANDOFF)/spef/hdm_top_$(corner).spef \
+	    CHECK_CONSTRAINTS=constraints/hdm_top_func.sdc)) \
+	cat $(2)/summary.log; exit $$failed
+endef
+
+check_sdc_inputs = $(handoff_sdc_views) $(handoff_views)/hdm_top.lef \
+    $(foreach corner,$(handoff_corners),$(handoff_views)/hdm_top_$(corner).lib $(handoff_views)/hdm_slice_$(corner).lib \
+    $(HANDOFF)/spef/hdm_top_$(corner).spef $(HANDOFF)/spef/hdm_slice_$(corner).spef $(call handoff_view_libs,$(corner))) \
+    $(HANDOFF)/netlist/hdm_top.v $(HANDOFF)/netlist/hdm_slice.v $(handoff_top)/final.odb $(handoff_slice_views)/hdm_slice.lef \
+    constraints/hdm_top_func.sdc constraints/hdm_top_common.sdc flow/check_handoff_sdc.tcl flow/sdc_commands.tcl
+
+check-handoff-sdc: $(HANDOFF)/checks/sdc.log
+
+$(HANDOFF)/checks/sdc.log: $(check_sdc_inputs)
+	mkdir -p $(@D)
+	$(call check_handoff_sdc,$(handoff_views),$(HANDOFF_WORK)/check_sdc)
+	cp $(HANDOFF_WORK)/check_sdc/summary.log $@
+
+# must fail where the slow corner's func constraints still call the procedure, as the project's own do
+check_sdc_negative = $(HANDOFF_WORK)/check_sdc_negative
+check_sdc_called = $(check_sdc_negative)/views/hdm_top_func_slow_1p08V_125C.sdc
+
+check-handoff-sdc-negative: $(HANDOFF)/checks/sdc_negative.log
+
+$(HANDOFF)/checks/sdc_negative.log: $(check_sdc_inputs)
+	mkdir -p $(@D) $(check_sdc_negative)/views
+	cp $(handoff_sdc_views) $(check_sdc_negative)/views/
+	sed -e '/^source constraints\/hdm_top_common.sdc$$/{r constraints/hdm_top_common.sdc' -e 'd}' \
+	    constraints/hdm_top_func.sdc > $(check_sdc_called)
+	grep -q 'at_mean_arrival' $(check_sdc_called)
+	! ( $(call check_handoff_sdc,$(check_sdc_negative)/views,$(check_sdc_negative)/run) )
+	grep -E '^FAIL hdm_top +standard func .*"at_mean_arrival"' $(check_sdc_negative)/run/summary.log
+	grep -E '^FAIL hdm_top +read func .*sources $(HANDOFF_SDC_HELPER)' $(check_sdc_negative)/run/summary.log
+	{ echo "check-handoff-sdc failed on $(notdir $(check_sdc_called)) that calls at_mean_arrival, as it must"; \
+	    grep '^FAIL' $(check_sdc_negative)/run/summary.log; } > $@
+	cat $@
