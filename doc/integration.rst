@@ -39,8 +39,8 @@ built. The GDS, netlists and parasitics are build products only.
      - Parasitics of each level at each corner, maximum RC with the slow corner and minimum RC with the fast.
      - Extraction with the kit's rules, capacitance 12% up and down for the two outer corners
    * - SDC
-     - One file for each mode: ``func``, ``shift`` and ``sleep``, and the slice's ``func`` and ``shift``.
-     - The committed constraints, with the common part written in
+     - Standard SDC, one file for each mode (``func``, ``shift`` and ``sleep``, and the slice's ``func`` and ``shift``) at each corner, with the clock arrival at the registers given as numbers.
+     - The committed constraints, resolved on the routed layout with the parasitics of each corner
    * - UPF
      - The domains ``PD_TOP`` and ``PD_SLICE``, their supplies and the isolation rules mapped to the clamp instances.
      - The committed UPF
@@ -48,19 +48,29 @@ built. The GDS, netlists and parasitics are build products only.
      - LEF, Liberty and GDS of ``hdm_slice``, for flat checks at chip level.
      - The routed slice, one session a corner
    * - Check results
-     - The clamp and UPF report, the gate-level power-cycle logs, the BIST log on all 16 SRAMs and the views check.
+     - The clamp and UPF report, the gate-level power-cycle logs, the BIST log on all 16 SRAMs, the views check and the constraints check.
      - The final netlists and views
 
 The timing models include the block's 5% derates in their setup and hold
 values but not in their delay arcs, and carry no clock uncertainty, so the
 chip applies its own derates and uncertainty to the arcs. The bounds on
 ``scan_out`` outside shift are path exceptions that the models leave out.
-Every constraint file finds the mean clock arrival at the port registers with
-the sign-off command's procedure ``at_mean_arrival``, and a tool without it needs
-a replacement that gives the same reference. ``make check-views`` places the
-block from its LEF and slow-corner Liberty in a larger die and times one path
-into ``s_axis_tdata[0]`` and one from ``m_axis_tdata[0]``. The model's arcs lie
-within 30 ps of the block's flat timing.
+``make check-views`` places the block from its LEF and slow-corner Liberty in a
+larger die and times one path into ``s_axis_tdata[0]`` and one from
+``m_axis_tdata[0]``. The model's arcs lie within 30 ps of the block's flat
+timing.
+
+The project's own constraint files find the mean clock arrival at the port
+registers with the sign-off command's procedure ``at_mean_arrival``. The
+hand-off SDC calls no procedure and sources no file. Each file holds one mode
+at one corner, and the arrival of each clock at the register nearest the
+mean, early and late, is measured on the routed layout with that corner's
+parasitics and added to the port delays as numbers. Numbers were chosen over a
+reference pin because a chip that times the block from its LEF and Liberty
+views has no internal pin to name, and the same numbers serve flat timing. The
+port delays hold for a propagated clock at ``clk`` and ``hclk``.
+``make check-handoff-sdc`` reads every file in a timer without the sign-off
+command's files and times the same two ports against sign-off's own reading.
 
 Supplies and taps
 -----------------
@@ -188,8 +198,8 @@ The block leaves these to the chip, and its sign-off does not cover them:
 * Derates and clock uncertainty on the arcs of the timing models, and the
   chip's own clock tree to ``clk`` and ``hclk`` with the insertion delay that
   the models carry.
-* A replacement for ``at_mean_arrival`` in the constraints, where the chip's
-  timer lacks it.
+* A propagated clock when the block's ports are timed with the hand-off SDC,
+  because its port delays include the block's own clock arrival.
 
 Sign-off figures
 ----------------
