@@ -7,11 +7,14 @@ add_global_connection -net VSS -ground -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD_SW -ground VSS
 
-# Metal1 rails, and TopMetal1 straps that are the slice's supply pins
+# Metal1 rails, and TopMetal1 straps that are the slice's supply pins. The
+# straps carry the rail along the column from the top's taps, so they are wide,
+# while the stacks down to the rails keep the five columns of a 2.2 um strap
+# and block no more routing tracks than that.
 define_pdn_grid -name slice -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid slice -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid slice -layer TopMetal1 -width 2.2 -spacing 27.8 -pitch 60.0 -offset 20.0
-add_pdn_connect -grid slice -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid slice -layer TopMetal1 -width 8.0 -spacing 22.0 -pitch 60.0 -offset 20.0
+add_pdn_connect -grid slice -layers {Metal1 TopMetal1} -max_columns 5
 
 # Metal5 straps across each SRAM's upright Metal4 supply pins. The pitch is
 # under the 38.8 um of the VDD! pins at the pin edge, so every macro
