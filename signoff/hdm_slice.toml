@@ -32,6 +32,11 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# the power window is the transform of a dense random frame, as at the top
+[power]
+from_ns = "transform_from_ns"
+to_ns = "transform_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
