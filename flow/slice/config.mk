@@ -31,6 +31,7 @@ slice_config += CTS_ROOT_BUFFER=sg13g2_buf_16
 slice_config += CTS_DELAY_BUFFER=sg13g2_buf_2
 slice_config += CTS_DELAY_STAGE=0.12
 slice_config += CTS_MACRO_EARLY=1.0
+slice_config += CTS_SRAM_REACH=150
 slice_config += CTS_CLUSTER_SIZE=8
 slice_config += CTS_CLUSTER_DIAMETER=60
 slice_config += CTS_MAX_SKEW=0.15

@@ -215,6 +215,20 @@ dict for {name macro} $taps {
     # the macro's own pin, whose slew limit is 0.595 ns
     set pin [[$macro findITerm A_CLK] getBBox]
     set box [$macro getBBox]
+
+    # The net found can be a leaf of the root's tree, driven by a small buffer
+    # hundreds of microns from the pin: bank 0 was fed over 840 um from a
+    # buf_1, with 1.05 ns of slew, and its capture registers ran 0.9 ns late.
+    # Such a wire gets a driver of its own beside the leaf.
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set reach [expr {(abs($driver_x - [$pin xMin]) + abs($driver_y - [$pin yMin])) / double([$block getDbUnitsPerMicron])}]
+    if {$reach > $::env(CTS_SRAM_REACH)} {
+        set net [clock_buffer ${name}_trunk $buffer_master $net $driver_x $driver_y]
+        puts "[$macro getName]: [format %.0f $reach] um from [$driver getName], driven by ${name}_trunk_buffer"
+    }
     set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin] - [$buffer_master getHeight]}]
     set sram_net [clock_buffer ${name}_sram $buffer_master $net [$pin xMin] $y]
     foreach pin {A_CLK A_BIST_CLK} {
