@@ -225,6 +225,14 @@ module hdm_slice_tb #(
   int  credit_percent = 100;
   longint last_beat_cycle;
 
+  // a transform keeps sts_ready low until its last beat has left
+  bit  transform_sent = 1'b0;
+  bit  reading = 1'b0;
+
+  // cycles without credit returns once the held credits cannot cover the last
+  // eight beats, so that the last four words wait after all reads are issued
+  int  stall_tail = 0;
+
   always @(posedge clk) begin
     if (in_valid)
       last_bin_cycle = cycle;
@@ -245,8 +253,16 @@ module hdm_slice_tb #(
     end
     if (sts_sat)
       sat_seen++;
+    if (reading && res_valid && res_last)
+      reading = 1'b0;
+    if (transform_sent && !sts_ready) begin
+      transform_sent = 1'b0;
+      reading = 1'b1;
+    end
     res_credit <= 1'b0;
-    if (owed > 0 && $urandom_range(99, 0) < credit_percent) begin
+    if (stall_tail > 0 && ROWS * BINS - beats - held <= 8)
+      stall_tail--;
+    else if (owed > 0 && $urandom_range(99, 0) < credit_percent) begin
       res_credit <= 1'b1;
       owed--;
       held++;
@@ -360,6 +376,7 @@ module hdm_slice_tb #(
         out_writes[bank][addr] = 0;
       end
 
+    transform_sent = 1'b1;
     command("transform");
     wait_ready();
     watch_readout = 1'b0;
@@ -388,6 +405,7 @@ module hdm_slice_tb #(
     check(pass_checked == 7 && reads_seen == 7 * 4096, {name, " seven passes of 4096 reads and writes"});
     check(visit_errors == 0, {name, " every word once a pass"});
     check(column_errors == 0, {name, " 32 words per bank in every column"});
+    check(!reading, $sformatf("%s sts_ready low until the last beat (rose with %0d beats to come)", name, ROWS * BINS - beats));
     check(beats == ROWS * BINS && lasts == 1 && !last_misplaced, {name, " 8128 beats, res_last on the last"});
     check(!over_credit, {name, " no beat without a credit"});
     check(mismatches == 0, {name, " results equal the transform"});
@@ -432,7 +450,9 @@ module hdm_slice_tb #(
           spectrum_index++;
         end
     $display("address run: %0d spectra", spectrum_index);
+    stall_tail = 300;
     run_frame("address", 1'b0);
+    check(stall_tail == 0, "address last words waited 300 cycles for credits");
   endtask
 
   task automatic test_frame();
