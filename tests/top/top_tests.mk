@@ -7,6 +7,7 @@ HOST_RTL := rtl/hdm_pkg.sv rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_test_ac
 INPUT_RTL := rtl/hdm_pkg.sv rtl/hdm_gate_seq.sv rtl/hdm_record_fifo.sv rtl/hdm_input_dist.sv
 MERGE_RTL := rtl/hdm_pkg.sv rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv
 POWER_RTL := rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_power_ctrl.sv
+BAND_RTL := rtl/hdm_slice_band.sv
 
 # each run is bench:name:plusargs, with commas between plusargs
 TOP_RUNS := host_port:reset: \
@@ -17,7 +18,8 @@ TOP_RUNS := host_port:reset: \
 	input_dist:short:+latency=100,+malformed=short \
 	input_dist:long:+latency=300,+malformed=long \
 	result_merge:stream: \
-	power_ctrl:sequence:+verilator+rand+reset+1
+	power_ctrl:sequence:+verilator+rand+reset+1 \
+	slice_band:pipeline:+verilator+rand+reset+1
 
 # each of these must fail: a bad input or expectation for every kind of check
 TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:early \
@@ -26,7 +28,8 @@ TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:ea
 	input_dist:early_align input_dist:periods input_dist:no_overflow input_dist:orphan_strobe \
 	input_dist:late_pulse input_dist:row input_dist:tready \
 	result_merge:order result_merge:credits result_merge:no_abort result_merge:hold \
-	power_ctrl:hold power_ctrl:order power_ctrl:reset_on
+	power_ctrl:hold power_ctrl:order power_ctrl:reset_on \
+	slice_band:latency slice_band:reset_kept
 
 run_name = $(word 1,$(subst :, ,$(1)))_$(word 2,$(subst :, ,$(1)))
 run_bench = $(word 1,$(subst :, ,$(1)))
@@ -51,6 +54,7 @@ $(TOP_BUILD)/host_port/Vtb: $(HOST_RTL) tests/top/tb_host_port.sv
 $(TOP_BUILD)/input_dist/Vtb: $(INPUT_RTL) tests/top/tb_input_dist.sv
 $(TOP_BUILD)/result_merge/Vtb: $(MERGE_RTL) tests/top/tb_result_merge.sv
 $(TOP_BUILD)/power_ctrl/Vtb: $(POWER_RTL) tests/top/tb_power_ctrl.sv
+$(TOP_BUILD)/slice_band/Vtb: $(BAND_RTL) tests/top/tb_slice_band.sv
 
 $(TOP_BUILD)/%/Vtb:
 	@mkdir -p $(dir $@)
