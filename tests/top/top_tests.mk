@@ -9,6 +9,15 @@ MERGE_RTL := rtl/hdm_pkg.sv rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv
 POWER_RTL := rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_power_ctrl.sv
 BAND_RTL := rtl/hdm_slice_band.sv
 
+# the top without its slices, whose pins a stand-in in the bench shows; the two
+# kit cells come from the stand-ins that tb/bench.mk writes
+PINS_RTL := rtl/hdm_pkg.sv rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_test_access.sv \
+	rtl/hdm_ahb_slave.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv rtl/hdm_gate_seq.sv \
+	rtl/hdm_record_fifo.sv rtl/hdm_input_dist.sv rtl/hdm_acq_ctrl.sv rtl/hdm_power_ctrl.sv \
+	rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv rtl/hdm_slice_band.sv rtl/hdm_iso_clamp.sv \
+	rtl/hdm_clock_gate.sv rtl/hdm_top.sv
+PINS_CELLS := build/tb/cells/sg13g2_cells.sv
+
 # each run is bench:name:plusargs, with commas between plusargs
 TOP_RUNS := host_port:reset: \
 	input_dist:latency0:+latency=0 \
@@ -19,7 +28,8 @@ TOP_RUNS := host_port:reset: \
 	input_dist:long:+latency=300,+malformed=long \
 	result_merge:stream: \
 	power_ctrl:sequence:+verilator+rand+reset+1 \
-	slice_band:pipeline:+verilator+rand+reset+1
+	slice_band:pipeline:+verilator+rand+reset+1 \
+	slice_pins:off:+verilator+rand+reset+1
 
 # each of these must fail: a bad input or expectation for every kind of check
 TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:early \
@@ -29,7 +39,7 @@ TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:ea
 	input_dist:late_pulse input_dist:row input_dist:tready \
 	result_merge:order result_merge:credits result_merge:no_abort result_merge:hold \
 	power_ctrl:hold power_ctrl:order power_ctrl:reset_on \
-	slice_band:latency slice_band:reset_kept
+	slice_band:latency slice_band:reset_kept slice_pins:chain
 
 run_name = $(word 1,$(subst :, ,$(1)))_$(word 2,$(subst :, ,$(1)))
 run_bench = $(word 1,$(subst :, ,$(1)))
@@ -55,6 +65,7 @@ $(TOP_BUILD)/input_dist/Vtb: $(INPUT_RTL) tests/top/tb_input_dist.sv
 $(TOP_BUILD)/result_merge/Vtb: $(MERGE_RTL) tests/top/tb_result_merge.sv
 $(TOP_BUILD)/power_ctrl/Vtb: $(POWER_RTL) tests/top/tb_power_ctrl.sv
 $(TOP_BUILD)/slice_band/Vtb: $(BAND_RTL) tests/top/tb_slice_band.sv
+$(TOP_BUILD)/slice_pins/Vtb: $(PINS_RTL) $(PINS_CELLS) tests/top/tb_slice_pins.sv
 
 $(TOP_BUILD)/%/Vtb:
 	@mkdir -p $(dir $@)
