@@ -14,6 +14,7 @@ include flow/top/top.mk
 include flow/antenna.mk
 include tests/slice/slice_tests.mk
 include tests/top/top_tests.mk
+include tests/mutants/mutants.mk
 include tb/bench.mk
 include tests/netlist/netlist.mk
 include flow/handoff.mk

@@ -71,9 +71,13 @@ $(TOP_BUILD)/%/Vtb:
 	@mkdir -p $(dir $@)
 	$(VERILATOR) $(TOP_FLAGS) --top-module tb_$* --Mdir $(dir $@) -o Vtb $^ > $(dir $@)build.log 2>&1
 
+# plusargs added to every run, such as a raised error limit that lets a run go
+# past a design assertion to its own verdict
+TOP_RUN_ARGS ?=
+
 define top_run
 $(TOP_BUILD)/$(call run_name,$(1)).log: $(TOP_BUILD)/$(call run_bench,$(1))/Vtb
-	-$$< $(call run_args,$(1)) 2>&1 | grep -v '^- ' > $$@
+	-$$< $(call run_args,$(1)) $(TOP_RUN_ARGS) 2>&1 | grep -v '^- ' > $$@
 endef
 $(foreach run,$(TOP_RUNS),$(eval $(call top_run,$(run))))
 
