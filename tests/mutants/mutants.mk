@@ -33,11 +33,17 @@ MUTANT_CONTROLS := $(foreach bench,$(sort $(foreach entry,$(mutant_entries),$(ca
 mutant_verdict = $(MUTANT_BUILD)/$(call mutant_field,$(1),1).verdict
 MUTANT_VERDICTS := $(foreach entry,$(MUTANT_CONTROLS) $(MUTANTS_CAUGHT) $(MUTANTS_LISTED),$(call mutant_verdict,$(entry)))
 
-.PHONY: mutant-tests $(MUTANT_VERDICTS)
-mutant-tests: $(MUTANT_VERDICTS)
-	@cat $^ | awk -v expected=$(words $^) \
+# the runs go side by side even under a serial make, since each one builds its own simulator
+MUTANT_JOBS ?= 4
+
+.PHONY: mutant-tests mutant-verdicts $(MUTANT_VERDICTS)
+mutant-tests:
+	@$(MAKE) --no-print-directory -j $(MUTANT_JOBS) mutant-verdicts
+	@cat $(MUTANT_VERDICTS) | awk -v expected=$(words $(MUTANT_VERDICTS)) \
 	  '{ print } /^(passes|caught|survives, listed) / { p++; next } { f++ } \
 	  END { f += expected - NR; printf "mutants: %d passed, %d failed\n", p, f; exit (f > 0) }'
+
+mutant-verdicts: $(MUTANT_VERDICTS)
 
 define mutant_rule
 $(call mutant_verdict,$(1)):
