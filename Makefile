@@ -23,8 +23,8 @@ include flow/handoff.mk
 model-check:
 	python3 model/hdm_model.py --selftest
 
-# unit runs of the slice and the top's host port, input distribution and merge
-unit: model-check slice-tests top-tests
+# unit runs of the slice and of the top's units, and the sign-off's survivors planted as mutants
+unit: model-check slice-tests top-tests mutant-tests
 	$(MAKE) -f tb/bench.mk bist-fault
 
 # sign-off groups that need only the sources, each level in its own folder

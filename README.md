@@ -74,10 +74,14 @@ Open, and not signed off beyond what the command judges:
 * Mutants that survive the bench: at the slice the BIST comparator stuck off (two) and two in
   the readout's pacing, at the top `sts_sat` and `input_enable` without reset, `scan_release`
   stuck at 1 and the `LEAVE` state's `bist_men`. The sign-off forbids a bench that reaches
-  inside the design, and none of them shows at a port with a fault-free SRAM model. The BIST
-  fault bench (`make -f tb/bench.mk bist-fault`, in CI and as a planted fault in the slice's
-  sign-off) catches the comparator and `bist_men` mutants. `doc/release_notes.rst` gives each
-  reason.
+  inside the design, and none of them shows at a top port with a fault-free SRAM model. Each
+  is planted from a patch in `tests/mutants` by `make mutant-tests`, which requires the bench
+  meant for it to fail. The BIST fault bench (`make -f tb/bench.mk bist-fault`, also a
+  planted fault in the slice's sign-off) catches the comparator and `bist_men` mutants, the
+  slice's unit bench the early `sts_ready`, and the unit benches of the slice band, the power
+  controller and the slices' pins the other three. The readout's `res_data` loaded between
+  beats passes every bench, because `res_data` is defined only in a beat, and it is listed
+  with that reason in `tests/mutants/mutants.mk`.
 * Two crossings are taken by the sign-off command on their written reasons alone
   (`hresetn`, released synchronously to `hclk` as AMBA requires, and the scan inputs).
 * The slices are 60% below their planned size, and the specification's planned sizes were
@@ -93,11 +97,13 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's self-test, the unit runs of the slice and of the top's host
-port, input distribution and merge, the BIST fault bench, and the sign-off command's lock,
-design, bench and mutant checks at both levels. It then takes the slice through global
-placement with its equivalence proof and floorplan check, places the top on the slice's
-views with its own floorplan check, and runs the early constraint check at both levels. It
-took 12 minutes on this machine.
+port, input distribution, merge, power controller and slice band, a run of the top with
+stand-ins for the slices, the planted mutants, the BIST fault bench, and the sign-off
+command's lock, design, bench and mutant checks at both levels. It then takes the slice
+through global placement with its equivalence proof and floorplan check, places the top on
+the slice's views with its own floorplan check, and runs the early constraint check at both
+levels. It took 12 minutes on this machine before the planted mutants were added, and
+`make mutant-tests` alone takes under two minutes on four cores.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole sign-off of each
 level, flat timing, the stricter antenna deck and the project's own netlist checks
