@@ -24,8 +24,8 @@ cp -r rtl tb tests "$work"/
 if [ "${name#clean-}" = "$name" ]; then
   [ -f "tests/mutants/$name.patch" ] || verdict "NOT RUN" "$label: tests/mutants/$name.patch is missing"
   survivor=$(sed -n 's/^stands for \([a-z]* survivor [0-9]*\):.*/\1/p' "tests/mutants/$name.patch")
-  label="$name ($survivor) by $bench $runs"
-  patch -s -p1 -d "$work" < "tests/mutants/$name.patch" > "$work/patch.log" 2>&1 ||
+  [ -z "$survivor" ] || label="$name ($survivor) by $bench $runs"
+  patch -s -p1 --fuzz=0 -d "$work" < "tests/mutants/$name.patch" > "$work/patch.log" 2>&1 ||
     verdict "NOT RUN" "$label: the patch does not apply"
 fi
 
