@@ -173,7 +173,7 @@ lengths, in scan cells:
      - Length
    * - 0 to 15 (four in each slice, slice 0 first)
      - ``clk``
-     - 461, with 462 in chains 3, 7, 11 and 15
+     - 454, with 455 in the odd chains
    * - 16 to 19 (top)
      - ``clk``
      - 769
@@ -204,8 +204,8 @@ The block leaves these to the chip, and its sign-off does not cover them:
 Sign-off figures
 ----------------
 
-The figures of release 1.0 come from one ``make signoff`` from a clean
-checkout of commit 520f6ac, whose whole sign-off runs passed at both levels.
+The figures of release 1.1 come from one ``make signoff`` from a clean
+checkout of commit 87cd628, whose whole sign-off runs passed at both levels.
 The release notes list the rest.
 
 .. list-table::
@@ -215,20 +215,20 @@ The release notes list the rest.
      - ``hdm_slice``
      - ``hdm_top``
    * - Setup slack, slow corner (ns)
-     - +1.393
-     - +1.120
+     - +0.841
+     - +1.276
    * - Hold slack, fast corner (ns)
-     - +0.076
-     - +0.120
+     - +0.092
+     - +0.116
    * - Flat timing, worst setup and hold (ns)
      - 
-     - +0.965 slow, +0.059 fast
+     - +0.320 slow, +0.078 fast
    * - Static IR drop
-     - ``VDD_SW`` 0.107%, ``VSS`` 0.146%
-     - ``VDD`` 0.148%, ``VDD_SW`` 0.360%, ``VSS`` 0.210%
+     - ``VDD_SW`` 0.073%, ``VSS`` 0.104%
+     - ``VDD`` 0.151%, ``VDD_SW`` 0.395%, ``VSS`` 0.342%
    * - Power in the transform window (mW)
-     - 18.6
-     - 95.4 with the slices
+     - 51.7
+     - 227.8 with the slices
    * - Clock-pin slew, typical (ps)
-     - 113
+     - 116
      - 101

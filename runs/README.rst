@@ -161,15 +161,65 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 
      - top/antennas.rst
    * - both
-     - release build: make signoff from a clean checkout, with --record
+     - release 1.0 build: make signoff from a clean checkout of 520f6ac, with --record
      - SIGNOFF PASS at both levels
-     - see README
+     - see the release notes, 1.0
      - 0
-     - see README
+     - see the release notes, 1.0
      - 0
      - 0
      - 
-     - slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
+     - slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt as of commit 6f40eb2
+   * - slice
+     - two lanes, working build, reset net as buffered by the repairs
+     - final
+     - -0.020
+     - -0.034
+     - +0.066
+     - 0
+     - 0 (router)
+     - 
+     - two_lanes.rst
+   * - slice
+     - two lanes, reset tree by location
+     - final
+     - +0.589
+     - 0
+     - +0.081
+     - 0
+     - 0 (router)
+     - 
+     - two_lanes.rst
+   * - top
+     - two lanes, power and drop with each slice at its window power
+     - sign-off power and ir only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD_SW 0.39% with 8 um slice straps
+     - two_lanes.rst
+   * - slice
+     - clean build of 3c82c5b, 8 um straps
+     - sign-off, clocks failed
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - two_lanes.rst (port skew 0.895 ns failed)
+   * - both
+     - release 1.1 build: make signoff from a clean checkout of 87cd628, with --record
+     - SIGNOFF PASS at both levels
+     - +0.841, +1.276
+     - 0
+     - +0.092, +0.116
+     - 0
+     - 0
+     - 53.9% slice utilization
+     - two_lanes.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

@@ -209,3 +209,30 @@ and resistance. It exited 1::
     flat: func   slow  setup -20.775 ns hold  -3.743 ns
     flat: shift  slow  setup  -3.272 ns hold  -3.652 ns
     flat: sleep  slow  setup -20.775 ns hold  -3.652 ns
+
+Release 1.1
+-----------
+
+The release 1.1 build, ``make signoff`` from a clean checkout of 87cd628 with
+the script above, met every mode at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+   * - func and sleep, setup / hold
+     - 0.320 / 0.207
+     - 3.486 / 0.078
+   * - shift, setup / hold
+     - 2.543 / 0.207
+     - 6.827 / 0.078
+   * - spectra / scan inputs, hold
+     - 0.792 / 0.782
+     - 0.293 / 0.290
+
+The worst setup is lane 0's 32-bit sum in slice 0, from ``u_gather.word0[1]``
+to ``u_butterfly.sum[31]``, 0.52 ns below the slice's own +0.841 ns. The
+worst fast hold is in slice 2, from ``g_bank[2].u_sram.addr_q[3]`` to its
+SRAM, 14 ps below the slice's own +0.092 ns.
