@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the two-lane speed grade of ``hdm_top``: each slice has two
+butterfly lanes, and a frame is transformed and streamed out within 25,000
+cycles. The outlines, ports, registers and hand-off are those of release 1.0,
+except that ``CAPABILITY.LANES`` reads 2 and the hand-off SDC is standard SDC.
+Its figures come from one ``make signoff`` from a clean checkout of commit
+87cd628 with an empty build folder at ``THREADS=4``, which rebuilt both levels
+from the RTL, ran the whole sign-off of each level with ``--record``, flat
+timing, the stricter antenna deck and every netlist check, and gathered the
+hand-off. The release runs (``signoff run --release``, each level in its own output folder) followed on the same build. The closure of the two-lane layout is recorded in
+the run record Two butterfly lanes.
+
+Signed off in 1.1
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hdm_slice``
+     - ``hdm_top``
+   * - Sign-off run, whole
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Sign-off run, release
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - Setup slack, slow corner, func (ns)
+     - +0.841
+     - +1.276
+   * - Hold slack, fast corner (ns)
+     - +0.092
+     - +0.116
+   * - Setup slack, slow corner, shift (ns)
+     - +25.12
+     - +2.681
+   * - Cells after synthesis, placed
+     - 6,302, 9,548
+     - 13,867, 18,442
+   * - Utilization
+     - 53.9%
+     - 81.2%
+   * - Frame, workload run (cycles)
+     - 22,576
+     - 22,576
+   * - Power in the transform window (mW)
+     - 51.7
+     - 227.8 (slices 4 x 51.7)
+   * - Static IR drop
+     - VDD_SW 0.073%, VSS 0.104%
+     - VDD 0.151%, VDD_SW 0.395%, VSS 0.342%
+   * - Static IR drop at 1.25 x, both levels added
+     - 
+     - VDD 0.19%, VDD_SW 0.58%, VSS 0.56% (limit 2%)
+   * - Clock-pin slew, typical (ps)
+     - 116.3
+     - 101.2
+   * - Mutants caught, all and control draws
+     - 93% and 90%
+     - 93% and 90%
+   * - Line and branch coverage
+     - 100% and 100%
+     - 100% and 100%
+
+The project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, every mode at both corners, one session each
+     - met: setup +0.320 ns slow, hold +0.078 ns fast; spectra and scan inputs +0.293 and +0.290 ns of hold fast
+   * - Stricter antenna deck on the merged GDS
+     - 0 markers on the merged GDS
+   * - Slice outputs clamped, UPF consistent with the netlist
+     - 13 passed, 0 failed on the final netlists
+   * - Gate-level power cycle (Icarus), by command and by unrequested falls of ``pwr_good``
+     - pass: power-down and power-up by command, unrequested falls of 3 us and 2 ns in priming, and one in a readout with beat 4,001 on offer and m_axis_tready low; the abort beat closes the cut packet (4,003 beats), no top output unknown, and each frame after is exact (8,128 beats)
+   * - Memory BIST on the final netlist
+     - pass: BIST_RESULT 0x00030000, DONE and PASS on all 16 macros
+   * - Scan flush through all 21 chains
+     - 21 chains (16 of 454 or 455, 4 of 769, 1 of 68), 0 wrong bits
+   * - Control outputs after reset, four-state
+     - pass on RTL and final netlist
+   * - Views check of the top's LEF and Liberty
+     - 10 passed, 0 failed: the slow-corner arcs of s_axis_tdata[0] and m_axis_tdata[0] within 15 ps of flat timing (tolerance 30 ps)
+   * - Hand-off SDC read without the sign-off command's files, and its port timing
+     - 63 passed, 0 failed at three corners: every file read with no warning by the Liberty views and flat, and the top's port slacks within 30 ps of the sign-off constraints; the check fails on a file that still calls the sign-off command's procedure
+   * - Planted mutants (``make mutant-tests``)
+     - 11 passed, 0 failed: 7 survivors caught by the bench meant for them, 1 listed
+
+Changes against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``LANES`` is 2. At synthesis two lanes gave 6,306 cells and one 6,427, so
+  two lanes are both smaller and faster, and the frame takes 22,576 cycles
+  against 36,912. The top's own sign-off configuration holds the release to
+  two lanes and 25,000 cycles. ``LANES`` stays a parameter, and release 1.0
+  builds from commit 520f6ac.
+* The slice's reset net is built as a tree by location before the placement
+  repairs. Buffered for load and repaired against ideal clocks, it had become
+  a chain along the column, and recovery missed by 0.020 ns after routing.
+* The slice's TopMetal1 supply straps are 8 um wide instead of 2.2 um, and
+  their via stacks to the rails keep the narrow straps' five columns. At the
+  transform window's power the top's drop on ``VDD_SW`` was 0.99%, over its
+  0.8% share.
+* An SRAM whose clock source lies more than 150 um from its clock pin gets a
+  driver of its own beside the source. Without it, bank 0 was clocked over
+  840 um from a buf_1 in one build and the sign-off's port skew failed.
+* The slice's sign-off takes power over the transform window, as the top's
+  does.
+* The hand-off SDC is one file a mode and corner, in standard SDC, with the
+  routed tree's clock arrival as numbers. ``make handoff`` reads each in a
+  timing session without the sign-off command's files and times the top's
+  ports, and the check was seen to fail on a file that still calls the
+  sign-off command's procedure.
+* Flat timing runs one session a mode and corner and reads the parasitics
+  before the constraints, as sign-off does.
+* Each mutant that survived the bench is planted by ``make mutant-tests``
+  against the unit or fault bench meant to catch it. The unit benches of the
+  slice band, the power controller and the slices' pins are new.
+
+Corrections to release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The slice's power in release 1.0 (18.6 mW) is the average of the whole
+  workload run, not of the transform window, since the slice's sign-off then
+  had no power window. The top counted each slice with it, so release 1.0's
+  stated drops on ``VDD_SW`` are too low. They were not measured again.
+* Release 1.0's flat hold from the spectra and scan inputs was stated from an
+  earlier clean build, and is corrected below to the release build's figures.
+
+Open in 1.1
+~~~~~~~~~~~
+
+Nothing is listed as pending, and nothing is open at the release bars. These
+items stand outside what the sign-off command judges:
+
+* The kit's extra DRC rules, the density rules and metal fill were not run.
+  They are left to the chip.
+* Mutants that survive the locked bench are the eight of release 1.0. Seven
+  are caught by the bench that ``make mutant-tests`` plants them against. The
+  readout's ``res_data`` loaded between beats passes every bench, because
+  ``res_data`` is defined only in a beat.
+* Two crossings are taken by the sign-off command on their written reasons
+  alone: ``hresetn`` and the scan inputs.
+* The hand-off SDC's output delays are numbers, so the chip gets no credit for
+  the clock path that a port register shares with the reference register
+  (0.33, 0.21 and 0.14 ns on ``m_axis_tdata[0]``), and they need a propagated clock.
+* The drop at 1.25 times the power is scaled from the measured drop, which is
+  linear in current, and was not run at that power.
+* The worst flat setup (+0.320 ns) is on lane 0's 32-bit sum inside a slice,
+  a ripple adder from synthesis.
+* The gate-level power-cycle run takes one fall of ``pwr_good`` in a stalled
+  readout. Falls on a row boundary or on the last beat are covered by the RTL
+  bench only.
+
 Release 1.0
 -----------
 
