@@ -14,14 +14,15 @@ The two-lane schedule was judged on the placed slice at the slow corner, with
 scan flops, clock gates, 5% derates and 3% setup uncertainty in and ideal
 clocks. The register paths had +1.189 ns of slack, the worst being lane
 0's 32-bit sum behind the gather register, and the SRAM read path had +1.344
-ns. That is 12% of the period in hand, well within the 5% that routing was
-allowed to start from, so no pipeline stage was added to the bank issue or
-the gather. These figures are from the release build below.
+ns. Routing was to start only with placed timing within 5% of the period,
+and it met with 12% of the period to spare, so no pipeline stage was added to
+the bank issue or the gather. These figures are from the release build below.
 
-The reset net was. In the first placement rst_n, with 1,818 reset pins along
-the whole column, was buffered for load and slew in a chain along the column,
-and the repair against ideal clocks lengthened it to 30 to 40 buffers. The
-later repairs kept the chain, and recovery missed by 0.020 ns after routing:
+The reset net was the limit. In the first placement rst_n, with 1,818 reset
+pins along the whole column, was buffered for load and slew in a chain along
+the column, and the repair against ideal clocks lengthened it to 30 to 40
+buffers. The later repairs kept the chain, and recovery missed by 0.020 ns
+after routing:
 
 ::
 
@@ -42,19 +43,19 @@ Supply
 ------
 
 The slice's sign-off had no power window, so its power figure was the average
-of the whole workload run (18.6 mW in release 1.0, 22.2 mW with two lanes), and
-the top's drop analysis counted each slice with it. Over the transform window,
-as at the top, a slice draws 51.7 mW. At that power the top's drop on
+of the whole workload run (18.6 mW in release 1.0, 22.2 mW with two lanes),
+and the top's drop analysis counted each slice with it. Over the transform
+window, as at the top, a slice draws 51.7 mW. At that power the top's drop on
 ``VDD_SW``, linear in the slices' current, scaled from 0.43% at 22.2 mW to
-0.99%, over the top's share of 0.8% (the specification, Grid and IR drop). Most of it lay along the slices'
-TopMetal1 straps, which carry the rail along the column from the tap's
-TopMetal2 strap. The straps were widened from 2.2 to 8 um. Their via stacks
-down to the Metal1 rails keep the five columns of the narrow strap, so that
-they block no more Metal2 to Metal5 tracks, which had made the wide straps of
-the first layout overflow (see Slice global route). The top's drop on
-``VDD_SW`` then read 0.39% at the window's power, in a run of the top's power
-and drop checks with each slice set to 51.5 mW. The release build's own
-sign-off gives the figures in the table below.
+0.99%, over the top's share of 0.8% (the specification, Grid and IR drop).
+Most of it lay along the slices' TopMetal1 straps, which carry the rail along
+the column from the tap's TopMetal2 strap. The straps were widened from 2.2 to
+8 um. Their via stacks down to the Metal1 rails keep the five columns of the
+narrow strap, so that they block no more Metal2 to Metal5 tracks, which had
+made the wide straps of the first layout overflow (see Slice global route).
+The top's drop on ``VDD_SW`` then read 0.39% at the window's power, in a run
+of the top's power and drop checks with each slice set to 51.5 mW. The release
+build's own sign-off gives the figures in the table below.
 
 SRAM clocks
 -----------
@@ -63,9 +64,9 @@ With the wider straps the placement moved a little, and bank 0's SRAM was
 clocked over 840 um of wire from a buf_1 at a leaf of the root's tree, with
 1.05 ns of slew. Its capture registers ran 0.9 ns behind the mean arrival and
 the sign-off's port skew failed (0.895 ns against 0.5) in a clean build of
-commit 3c82c5b, which stopped there. A source farther than 150 um from the SRAM's clock pin now drives a
-buffer of its own beside it. All four banks took one, and the port registers
-lie within 0.250 ns of the mean.
+commit 3c82c5b, which stopped there. A source farther than 150 um from the
+SRAM's clock pin now drives a buffer of its own beside it. All four banks took
+one, and the port registers lie within 0.250 ns of the mean.
 
 Release build
 -------------
