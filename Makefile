@@ -4,6 +4,10 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export PDK_ROOT FLOW_HOME
 
+# $(call extract_def,log): parasitics of a finished layout from its DEF, by the extractor that sign-off runs
+extract_def = openroad -no_splash -no_init -threads $(THREADS) -exit flow/common/extract_def.tcl > $(1) 2>&1 \
+    || { tail -30 $(1); exit 1; }
+
 .PHONY: all ci unit function layout-ci early model-check signoff
 
 all: slice-grt top-grt

@@ -2,11 +2,12 @@
 # place of their timing views, one mode and one corner a session.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib]
+
+# the libraries that sign-off reads, not the kit's later revision
+set libraries [list $::env(TOP_LIB_DIR)/sg13g2_stdcell_$cell_corner.lib \
+    $::env(TOP_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib]
 foreach library $libraries {
     read_liberty $library
 }
@@ -40,6 +41,28 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 \
     > $reports/${mode}_${corner}_hold.rpt
 check_setup -verbose > $reports/${mode}_${corner}_check_setup.rpt
+
+# paths that start and end inside one slice, against the slice's own sign-off
+set inside {}
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set cells [get_cells $slice/*]
+    foreach side {max min} {
+        set ends [find_timing_paths -from $cells -to $cells -path_delay $side -group_path_count 1]
+        if {![llength $ends]} {
+            puts "flat: no path found inside $slice"
+            incr failed
+            continue
+        }
+        set slack [[lindex $ends 0] slack]
+        if {![dict exists $inside $side] || $slack < [dict get $inside $side]} {
+            dict set inside $side $slack
+        }
+    }
+}
+if {[dict size $inside] == 2} {
+    puts [format "flat: %-6s %-5s setup %7.3f ns hold %7.3f ns inside the slices" $mode $corner \
+        [expr {[dict get $inside max] * 1e9}] [expr {[dict get $inside min] * 1e9}]]
+}
 
 # ports whose hold the layout allows for with a lead of the clock
 set lead_ports {func {spectra {s_axis_tdata* s_axis_tvalid s_axis_tlast}} shift {scan scan_in*}}

@@ -1,5 +1,4 @@
 source flow/common/kit.tcl
-source flow/common/extract.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
@@ -9,23 +8,7 @@ open_stage $results/5_4_eco.odb
 check_antennas -report_file $reports/final_antennas.rpt
 check_placement
 
-# hand-off files, written before extraction, which drops the router's patches
+# hand-off files, from which the next step extracts the parasitics
 write_def $results/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $results/final.v
 write_db $results/6_final.odb
-
-extract_corners $results/final $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_corner_spefs $results/final
-
-# reports on the extracted layout
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/final_electrical.rpt
-report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $reports/final_setup_ends.rpt
-report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/final_hold_ends.rpt
-report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $reports/final_setup_worst.rpt
-report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $reports/final_hold_worst.rpt
-report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -digits 3 > $reports/final_sram_read.rpt
-report_clock_skew -digits 3 > $reports/final_skew.rpt

@@ -93,12 +93,16 @@ $(SLICE_PD_DIR)/5_4_eco.odb: $(SLICE_PD_DIR)/5_4_eco.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_4_eco.log,flow/slice/eco.tcl)
 
 # final reports, DEF, netlist and parasitics, and the GDS with the kit's cells and SRAMs
-$(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl flow/common/extract.tcl flow/common/kit.tcl \
-    constraints/hdm_slice_func.sdc FORCE
+$(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl flow/slice/final_report.tcl \
+    flow/common/extract.tcl flow/common/extract_def.tcl flow/common/kit.tcl constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.v $(slice_spefs) &: $(SLICE_PD_DIR)/final.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/6_final.log,flow/slice/final.tcl)
+	env EXTRACT_DEF=$(SLICE_PD_DIR)/final.def EXTRACT_PREFIX=$(SLICE_PD_DIR)/final \
+	    EXTRACT_LEFS="$(addprefix $(slice_platform)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)" \
+	    EXTRACT_RULES=$(slice_platform)/rcx_patterns.rules $(call extract_def,$(SLICE_PD_DIR)/6_extract.log)
+	$(slice_env) $(call layout,$(SLICE_PD_DIR)/6_report.log,flow/slice/final_report.tcl)
 
 $(SLICE_PD_DIR)/final.gds: $(SLICE_PD_DIR)/final.def flow/slice/merge_gds.py
 	$(slice_env) python3 flow/slice/merge_gds.py $< $@.tmp > $(SLICE_PD_DIR)/final_gds.log 2>&1 \

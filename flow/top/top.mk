@@ -103,12 +103,16 @@ $(TOP_PD_DIR)/5_3_eco.odb: $(TOP_PD_DIR)/5_3_eco.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/5_3_eco.log,flow/top/eco.tcl)
 
 # final views and reports
-$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_3_eco.odb flow/top/config.mk flow/top/open.tcl flow/top/final.tcl flow/common/extract.tcl \
-    $(top_pd_modes) FORCE
+$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_3_eco.odb flow/top/config.mk flow/top/open.tcl flow/top/final.tcl \
+    flow/top/final_report.tcl flow/common/extract.tcl flow/common/extract_def.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
 $(TOP_PD_DIR)/final.def: $(TOP_PD_DIR)/final.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/final.log,flow/top/final.tcl)
+	env EXTRACT_DEF=$(TOP_PD_DIR)/final.def EXTRACT_PREFIX=$(TOP_PD_DIR)/final \
+	    EXTRACT_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SLICE_LEF)" \
+	    EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(call extract_def,$(TOP_PD_DIR)/final_extract.log)
+	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/final_report.log,flow/top/final_report.tcl)
 
 # layout with the cells', SRAMs' and slices' own GDS merged in
 $(TOP_PD_DIR)/final.gds: $(TOP_PD_DIR)/final.def $(wildcard $(TOP_SLICE_GDS)) flow/top/merge_gds.py
