@@ -23,6 +23,11 @@ include flow/handoff.mk
 model-check:
 	python3 model/hdm_model.py --selftest
 
+# gate capacitance and leakage of the decap cells, read by the layout flows
+.PHONY: decap-cells
+decap-cells:
+	python3 flow/common/decap_cells.py flow/common/decap_cells.tcl
+
 # unit runs of the slice and of the top's units, and the sign-off's survivors planted as mutants
 unit: model-check slice-tests top-tests mutant-tests
 	$(MAKE) -f tb/bench.mk bist-fault
