@@ -48,6 +48,11 @@ slice_config += DIODE_CELL=sg13g2_antennanp
 slice_config += ANTENNA_RATIO_MARGIN=30
 slice_config += FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
+# decap ahead of detailed routing, beside the macros and over the named units
+slice_config += DECAP_TARGET_PF=3400
+slice_config += DECAP_KEEP_SITES=2
+slice_config += DECAP_UNITS="u_butterfly u_gather u_issue"
+
 # repair on extracted parasitics
 slice_config += ECO_SLEW_MARGIN=20
 slice_config += ECO_CAP_MARGIN=20

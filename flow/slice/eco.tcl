@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/extract.tcl
+source flow/common/decap.tcl
 source flow/slice/banks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -11,7 +12,7 @@ unset_case_analysis [get_ports test_mode]
 # the placement estimates put the tree about 1 ns later than the routed
 # wires do, and the SRAM input holds moved with it, so the last repair runs
 # on extracted parasitics
-remove_fillers
+remove_plain_fill $::env(FILL_CELLS)
 extract_corners $results/eco_before $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_corner_spefs $results/eco_before
 report_worst_slack -max -digits 3

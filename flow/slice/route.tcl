@@ -6,6 +6,10 @@ open_stage $results/5_1_grt.odb
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# decap before detailed routing, since the router keeps M1.b clean only around
+# cells that it sees
+source flow/slice/decap.tcl
+
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $reports/route_drc.rpt -or_seed $::env(OR_SEED)
 write_db $results/5_2_route.odb
@@ -13,7 +17,7 @@ write_db $results/5_2_route.odb
 # antenna ratios after detailed routing
 check_antennas -report_file $reports/route_antennas.rpt
 
-# plain fill cells only, since IHP's decap cells break rule M1.b
+# plain fill in what the decap left
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,0 +1,171 @@
+source flow/common/decap_cells.tcl
+
+proc decap_cell {name} {
+    expr {[dict exists $::decap_cells $name]}
+}
+
+# Decap cells in the free sites of the rows inside BOXES (um), before detailed
+# routing, so that the router sees their Metal1. KEEP sites stay free beside
+# every other cell for later repairs. Where the boxes hold more than
+# TARGET_FF, each gap is filled to the same share.
+proc place_decap {boxes target_ff keep} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set masters {}
+    foreach name [lsort -decreasing [dict keys $::decap_cells]] {
+        lappend masters [$db findMaster $name]
+    }
+
+    # occupied spans of each row, keyed by the row's bottom edge
+    set rows {}
+    foreach row [$block getRows] {
+        dict lappend rows [[$row getBBox] yMin] $row
+    }
+    set taken {}
+    set obstacles {}
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend obstacles $box
+        } else {
+            dict lappend taken [$box yMin] [list [expr {[$box xMin] - $keep * $site}] [expr {[$box xMax] + $keep * $site}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend obstacles [$blockage getBBox]
+    }
+    foreach box $obstacles {
+        foreach y [dict keys $rows] {
+            if {$y < [$box yMin] || $y >= [$box yMax]} continue
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    # free gaps inside the boxes, snapped to the sites
+    set gaps {}
+    set capacity 0.0
+    foreach y [dict keys $rows] {
+        foreach row [dict get $rows $y] {
+            set row_box [$row getBBox]
+            set spans {}
+            foreach box $boxes {
+                lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+                if {$y < $y0 || [$row_box yMax] > $y1} continue
+                set x0 [expr {max($x0, [$row_box xMin])}]
+                set x1 [expr {min($x1, [$row_box xMax])}]
+                if {$x1 > $x0} { lappend spans [list $x0 $x1] }
+            }
+            if {![llength $spans]} continue
+            set merged {}
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span x0 x1
+                if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+                    lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+                } else {
+                    lappend merged $span
+                }
+            }
+            set occupied [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+            foreach span $merged {
+                lassign $span start end
+                foreach piece $occupied {
+                    lassign $piece left right
+                    if {$right <= $start || $left >= $end} continue
+                    if {$left > $start} { lappend gaps [list $row $start $left] }
+                    set start [expr {max($start, $right)}]
+                }
+                if {$end > $start} { lappend gaps [list $row $start $end] }
+            }
+        }
+    }
+    set placed_gaps {}
+    foreach gap $gaps {
+        lassign $gap row start end
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set first [expr {int(ceil(double($start - $origin) / $site))}]
+        set last [expr {int(floor(double($end - $origin) / $site))}]
+        if {$last - $first < [[lindex $masters end] getWidth] / $site} continue
+        lappend placed_gaps [list $row $first $last]
+        set capacity [expr {$capacity + ($last - $first) * $site}]
+    }
+
+    # capacitance per width of the largest cell sets the share
+    set largest [lindex $masters 0]
+    set per_width [expr {[dict get $::decap_cells [$largest getName] capacitance_ff] / [$largest getWidth]}]
+    set share [expr {min(1.0, $target_ff / max(1.0, $capacity * $per_width))}]
+
+    set count 0
+    set total 0.0
+    foreach gap $placed_gaps {
+        lassign $gap row first last
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set free [expr {int(floor(($last - $first) * $share))}]
+        set x [expr {$origin + $first * $site}]
+        foreach master $masters {
+            set sites [expr {[$master getWidth] / $site}]
+            while {$free >= $sites} {
+                set inst [odb::dbInst_create $block $master DECAP_$count]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [[$row getBBox] yMin]
+                $inst setPlacementStatus PLACED
+                set x [expr {$x + $sites * $site}]
+                set free [expr {$free - $sites}]
+                set total [expr {$total + [dict get $::decap_cells [$master getName] capacitance_ff]}]
+                incr count
+            }
+        }
+    }
+    puts [format "decap: %d cells, %.1f pF estimated, %.0f%% of the free sites in the boxes" \
+        $count [expr {$total / 1000.0}] [expr {100 * $share}]]
+    return $count
+}
+
+# plain fill only, where remove_fillers would take the decap cells too
+proc remove_plain_fill {masters} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $masters} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "fill removed: $removed"
+}
+
+# counts, capacitance and leakage of the decap cells, and each one's supplies
+proc report_decap {power ground corner} {
+    set counts {}
+    set capacitance 0.0
+    set leakage 0.0
+    set area 0.0
+    set wrong {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![decap_cell $name]} continue
+        dict incr counts $name
+        set capacitance [expr {$capacitance + [dict get $::decap_cells $name capacitance_ff]}]
+        set leakage [expr {$leakage + [dict get $::decap_cells $name leakage_nw_$corner]}]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        foreach {pin net} [list VDD $power VSS $ground] {
+            set iterm [$inst findITerm $pin]
+            set actual [expr {[$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
+            if {$actual ne $net} { lappend wrong "[$inst getName] $pin on $actual" }
+        }
+    }
+    dict for {name count} $counts {
+        puts [format "decap: %-16s %6d" $name $count]
+    }
+    puts [format "decap: capacitance %.1f pF (estimate), area %.0f um2, leakage %.2f uW at %s" \
+        [expr {$capacitance / 1000.0}] $area [expr {$leakage / 1000.0}] $corner]
+    foreach item [lrange $wrong 0 9] {
+        puts "decap: wrong supply, $item"
+    }
+    puts "decap: [llength $wrong] supply pins off $power and $ground"
+    return [llength $wrong]
+}
