@@ -42,5 +42,10 @@ export TOP_MIN_LAYER = Metal2
 export TOP_MAX_LAYER = TopMetal1
 export TOP_THREADS = 4
 
+# decap ahead of detailed routing, over the band's units
+export TOP_DECAP_TARGET_PF = 1400
+export TOP_DECAP_KEEP_SITES = 2
+export TOP_DECAP_UNITS = u_input u_band0 u_band1 u_band2 u_band3 u_merge
+
 # slice layout for the merge
 export TOP_SLICE_GDS ?= build/hdm_slice/final.gds

@@ -1,5 +1,6 @@
 set stage_input 5_2_route.odb
 source flow/top/open.tcl
+source flow/common/decap.tcl
 set ::clock_tree_built 1
 read_modes
 set_mode layout
@@ -13,7 +14,7 @@ report_scenes
 set setup_margin 0.05
 set hold_margin 0.05
 if {[worst_slack max] < $setup_margin || [worst_slack min] < $hold_margin} {
-    remove_fillers
+    remove_plain_fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args "-ext_model_file $rules" \
         -route_args "-bottom_routing_layer $::env(TOP_MIN_LAYER) -top_routing_layer $::env(TOP_MAX_LAYER)"
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

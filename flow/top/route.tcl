@@ -5,6 +5,10 @@ read_modes
 set_mode layout
 read_guides $::env(TOP_OUT)/5_1_grt.guide
 
+# decap before detailed routing, since the router keeps M1.b clean only around
+# cells that it sees
+source flow/top/decap.tcl
+
 # signals stay at or below TopMetal1, since TopMetal2 carries the supply straps
 detailed_route -bottom_routing_layer $::env(TOP_MIN_LAYER) -top_routing_layer $::env(TOP_MAX_LAYER) \
     -output_drc $::env(TOP_OUT)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -18,7 +22,7 @@ if {$violations > 0} {
     check_antennas -report_file $::env(TOP_OUT)/reports/antenna.rpt
 }
 
-# plain fill only: the kit's decap cells break M1.b beside some cells
+# plain fill in what the decap left
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -88,7 +88,7 @@ $(TOP_PD_DIR)/5_1_grt.odb: $(TOP_PD_DIR)/5_1_grt.stamp
 
 # detailed route, antennas and fill
 $(TOP_PD_DIR)/5_2_route.stamp: $(TOP_PD_DIR)/5_1_grt.odb flow/top/config.mk flow/top/open.tcl flow/top/route.tcl \
-    $(top_pd_modes) FORCE
+    flow/top/decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
 $(TOP_PD_DIR)/5_2_route.odb: $(TOP_PD_DIR)/5_2_route.stamp
@@ -96,7 +96,7 @@ $(TOP_PD_DIR)/5_2_route.odb: $(TOP_PD_DIR)/5_2_route.stamp
 
 # last misses mended on the extracted layout
 $(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb flow/top/config.mk flow/top/open.tcl flow/top/eco.tcl \
-    $(top_pd_modes) FORCE
+    flow/common/decap.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
 $(TOP_PD_DIR)/5_3_eco.odb: $(TOP_PD_DIR)/5_3_eco.stamp
@@ -154,3 +154,4 @@ top-flat:
 # the top's whole sign-off, run after the slice's own on the same GDS and RTL
 top-signoff: $(TOP_PD_DIR)/final.gds top-power-sources
 	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS)
+
