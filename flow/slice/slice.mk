@@ -8,7 +8,7 @@ slice_stamp = mkdir -p $(@D) $(SLICE_PD_DIR)/reports && \
     { echo $(slice_config) $^; cat $(filter-out FORCE,$^); } | sha256sum > $@.tmp && \
     { cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@; }
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final slice-views slice-clocks slice-signoff slice-ci slice-pictures FORCE
+.PHONY: slice-check-decap slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final slice-views slice-clocks slice-signoff slice-ci slice-pictures FORCE
 FORCE:
 
 slice-synth: $(SLICE_PD_DIR)/synth.v
@@ -159,3 +159,11 @@ $(SLICE_PD_DIR)/equivalence/passed: $(SLICE_PD_DIR)/3_1_gpl.odb $(SLICE_PD_DIR)/
 $(SLICE_PD_DIR)/%.png: $(SLICE_PD_DIR)/%.def flow/common/picture.tcl
 	$(slice_env) PICTURE_DEF=$(SLICE_PD_DIR)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/common/picture.tcl > $(SLICE_PD_DIR)/$*.png.log 2>&1
+
+# decap cells of the final layout: counts, capacitance, leakage and supplies
+slice-check-decap: $(SLICE_PD_DIR)/final.def flow/check_decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
+	$(slice_env) CHECK_DEF=$< CHECK_TECH_LEF=$(slice_platform)/lef/sg13g2_tech.lef \
+	    CHECK_LEFS="$(slice_platform)/lef/sg13g2_stdcell.lef $(slice_platform)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+	    CHECK_POWER=VDD_SW CHECK_CORNER=typ_1p20V_25C CHECK_MIN_DECAP=1 \
+	    openroad -no_splash -exit flow/check_decap.tcl > $(SLICE_PD_DIR)/reports/check_decap.rpt 2>&1; status=$$?; \
+	    grep "^decap\|^PASS\|^FAIL" $(SLICE_PD_DIR)/reports/check_decap.rpt; exit $$status

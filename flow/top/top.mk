@@ -19,7 +19,7 @@ top_pd_stamp = mkdir -p $(@D) && \
     { cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@; }
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-check \
-    top-abstract top-flat top-signoff top-power-sources top-check-final FORCE
+    top-abstract top-flat top-signoff top-power-sources top-check-final top-check-decap FORCE
 FORCE:
 
 top-synth: $(TOP_PD_DIR)/synth.v
@@ -155,3 +155,9 @@ top-flat:
 top-signoff: $(TOP_PD_DIR)/final.gds top-power-sources
 	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS)
 
+# decap cells of the final layout: counts, capacitance, leakage and supplies
+top-check-decap: $(TOP_PD_DIR)/final.def flow/check_decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
+	$(top_pd_env) CHECK_DEF=$< CHECK_TECH_LEF=$(TOP_TECH_LEF) CHECK_LEFS="$(TOP_CELL_LEF) $(TOP_SLICE_LEF)" \
+	    CHECK_POWER=VDD CHECK_CORNER=typ_1p20V_25C CHECK_MIN_DECAP=1 \
+	    openroad -no_init -exit flow/check_decap.tcl > $(TOP_PD_DIR)/reports/check_decap.rpt 2>&1; status=$$?; \
+	    grep "^decap\|^PASS\|^FAIL" $(TOP_PD_DIR)/reports/check_decap.rpt; exit $$status
