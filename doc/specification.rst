@@ -615,6 +615,64 @@ and macros, and 0.8% for the top grid, from the taps to the slices' pins and to
 the band's cells. The workload run's power window covers the transform of a
 dense random frame in all four slices.
 
+Within a cycle the supply current comes first from the capacitance between
+the rails and only then through the grid. The slice draws 51.7 mW in the
+transform window, 43 mA at 1.2 V, so each cycle at 104 MHz takes 0.41 nC from
+``VDD_SW``. The top's own share of the window's power is 227.8 - 4 x 51.7 =
+21.0 mW, or 0.17 nC a cycle from ``VDD``. The droop allowed within a cycle is
+taken as 10% (120 mV), since the slow corner is characterized at 1.08 V. Holding
+a whole cycle's charge within it would take 0.41 / 0.12 = 3.4 nF in a slice and
+0.17 / 0.12 = 1.4 nF at the top, and these are the flows' targets.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed before
+detailed routing in the free sites where the current is drawn. In the slice
+these are the rows beside the SRAMs, the bank bands along their pin edges and
+the rows over the lanes, the gather and the bank issue and steering logic. At
+the top they are the rows over the band from the input distribution to the
+merge. Two sites beside every logic cell are left to plain fill, so that later
+repairs find room. The slice's target does not fit in those rows, so the slice
+takes all that they hold. The capacitance of a cell is estimated from the
+drawn gate area of its two transistors and the oxide thickness of the kit's
+typical models (2.24 nm n-channel, 1.97 nm p-channel), about 48 fF for
+``sg13g2_decap_8`` and 24 fF for ``sg13g2_decap_4``. The estimate leaves out
+junction, overlap and wiring capacitance, and the capacitance of the cells
+and SRAM arrays that do not switch, which also holds charge. Leakage is the
+Liberty's ``cell_leakage_power`` at the typical corner (typ_1p20V_25C) and at
+the fast corner (fast_1p32V_m40C), where gate leakage is highest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slice (``VDD_SW``)
+     - Top (``VDD``)
+   * - Charge a cycle in the transform window
+     - 0.41 nC
+     - 0.17 nC
+   * - Decap target at 120 mV
+     - 3.4 nF
+     - 1.4 nF
+   * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
+     - 32,217 and 1,156
+     - 25,790 and 2,841
+   * - Decap area
+     - 0.418 mm2
+     - 0.348 mm2
+   * - Decap capacitance (estimate)
+     - 1.57 nF
+     - 1.31 nF
+   * - Droop from one cycle's charge on the decap alone
+     - 0.26 V (22%)
+     - 0.13 V (11%)
+   * - Added leakage, typical / fast corner
+     - 26 / 96 uW
+     - 22 / 80 uW
+
+At the top the decap holds a cycle's charge close to the allowed droop. In a
+slice it holds 1.57 x 0.12 = 0.19 nC within 120 mV, about half a cycle's
+charge, and the rest must come through the grid within the cycle. The added
+leakage is under 0.2% of the slice's power in the window.
+
 Test
 ----
 
