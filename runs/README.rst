@@ -220,6 +220,16 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 53.9% slice utilization
      - two_lanes.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
+   * - both
+     - decap ahead of detailed routing, slice 1.57 nF, top 1.31 nF
+     - slice sign-off placement, slack, electrical, drc, lvs PASS; top see record
+     - +0.845
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 53.9% slice utilization, 72.0% with decap
+     - decap.rst
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since
