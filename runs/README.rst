@@ -222,7 +222,7 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - two_lanes.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
    * - both
      - decap ahead of detailed routing, slice 1.57 nF, top 1.31 nF
-     - slice sign-off placement, slack, electrical, drc, lvs PASS; top see record
+     - slice sign-off placement, slack, electrical, drc, lvs PASS; top placement, slack, electrical PASS
      - +0.845
      - 0
      - +0.122

@@ -65,19 +65,19 @@ Results
      - ``6_final.log``, ``final.log``
    * - Sign-off setup and hold, worst of every mode and corner
      - +0.845 and +0.122 ns (release 1.1: +0.841 and +0.092)
-     - see below
+     - +1.522 and +0.133 ns (release 1.1: +1.276 and +0.116)
      - ``signoff run ... --only placement,slack,electrical,drc,lvs -j 4``
    * - Sign-off slack, electrical, placement
      - PASS (42, 19 and 3 items)
-     - see below
+     - PASS (69, 28 and 3 items)
      - same
    * - DRC, no waiver
      - PASS (3 items, 0 markers; density not checked)
-     - see below
+     - not finished when this was recorded
      - same
    * - LVS
      - PASS (10 items; the SRAMs are black boxes)
-     - see below
+     - not finished when this was recorded
      - same
    * - Slice utilization as in release 1.1, cells and macros over the core
      - 53.9% (187,370 um2 of cells, decap and fill not counted)
@@ -97,10 +97,11 @@ Open
 ----
 
 * The top's fast-corner hold in the flow is -0.004 ns after the repair on the
-  extracted layout. That repair's first round was undone by the tool with
-  DPL-0002 (a gap of one site between two input buffers at the core's
-  south-west corner, outside the decap boxes), and release 1.1 did not run
-  it, because its hold was +0.095 ns. Sign-off's own hold for the top decides.
+  extracted layout, while sign-off reads +0.133 ns. That repair's first round
+  was undone by the tool with DPL-0002 (a gap of one site between two input
+  buffers at the core's south-west corner, outside the decap boxes), and
+  release 1.1 did not run it, because its hold was +0.095 ns.
+* The top's DRC and LVS had not finished when this was recorded.
 * The slice's decap (1.57 nF) is less than the 3.4 nF that one cycle's charge
   needs within 120 mV, because the rows beside the macros and over the named
   units hold no more. The top's is 1.31 nF against 1.4 nF, since each gap is
