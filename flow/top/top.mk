@@ -19,7 +19,7 @@ top_pd_stamp = mkdir -p $(@D) && \
     { cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@; }
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-check \
-    top-abstract top-flat top-signoff top-power-sources top-check-final FORCE
+    top-abstract top-flat top-signoff top-power-sources top-check-final top-check-decap FORCE
 FORCE:
 
 top-synth: $(TOP_PD_DIR)/synth.v
@@ -88,7 +88,7 @@ $(TOP_PD_DIR)/5_1_grt.odb: $(TOP_PD_DIR)/5_1_grt.stamp
 
 # detailed route, antennas and fill
 $(TOP_PD_DIR)/5_2_route.stamp: $(TOP_PD_DIR)/5_1_grt.odb flow/top/config.mk flow/top/open.tcl flow/top/route.tcl \
-    $(top_pd_modes) FORCE
+    flow/top/decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
 $(TOP_PD_DIR)/5_2_route.odb: $(TOP_PD_DIR)/5_2_route.stamp
@@ -96,7 +96,7 @@ $(TOP_PD_DIR)/5_2_route.odb: $(TOP_PD_DIR)/5_2_route.stamp
 
 # last misses mended on the extracted layout
 $(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb flow/top/config.mk flow/top/open.tcl flow/top/eco.tcl \
-    $(top_pd_modes) FORCE
+    flow/common/decap.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
 $(TOP_PD_DIR)/5_3_eco.odb: $(TOP_PD_DIR)/5_3_eco.stamp
@@ -158,3 +158,10 @@ top-flat:
 # the top's whole sign-off, run after the slice's own on the same GDS and RTL
 top-signoff: $(TOP_PD_DIR)/final.gds top-power-sources
 	signoff run signoff/hdm_top.toml -j $(SIGNOFF_JOBS)
+
+# decap cells of the final layout: counts, capacitance, leakage and supplies
+top-check-decap: $(TOP_PD_DIR)/final.def flow/check_decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
+	$(top_pd_env) CHECK_DEF=$< CHECK_TECH_LEF=$(TOP_TECH_LEF) CHECK_LEFS="$(TOP_CELL_LEF) $(TOP_SLICE_LEF)" \
+	    CHECK_POWER=VDD CHECK_CORNER=typ_1p20V_25C CHECK_MIN_DECAP=1 \
+	    openroad -no_init -exit flow/check_decap.tcl > $(TOP_PD_DIR)/reports/check_decap.rpt 2>&1; status=$$?; \
+	    grep "^decap\|^PASS\|^FAIL" $(TOP_PD_DIR)/reports/check_decap.rpt; exit $$status
