@@ -1,29 +1,48 @@
 set stage_input 5_2_route.odb
 source flow/top/open.tcl
+source flow/common/extract.tcl
 source flow/common/decap.tcl
 set ::clock_tree_built 1
 read_modes
 set_mode layout
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
-report_scenes
+set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Misses left on the extracted layout, or slack under the margins that cover
-# sign-off's own extraction corners, are mended here. The fill is taken out
-# for the new cells and laid again after, and the touched nets are rerouted.
-set setup_margin 0.05
-set hold_margin 0.05
-if {[worst_slack max] < $setup_margin || [worst_slack min] < $hold_margin} {
-    remove_plain_fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args "-ext_model_file $rules" \
-        -route_args "-bottom_routing_layer $::env(TOP_MIN_LAYER) -top_routing_layer $::env(TOP_MAX_LAYER)"
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement
-    check_antennas -report_file $::env(TOP_OUT)/reports/antenna.rpt
-    detailed_route -check_only -output_drc $::env(TOP_OUT)/reports/route_drc.rpt
-    extract_parasitics -ext_model_file $rules -for_timing
-    report_scenes
+proc read_extracted {prefix} {
+    extract_corners $prefix $::env(TOP_TECH_LEF) $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    foreach scene [sta::scenes] {
+        set corner [lindex [split [$scene name] _] end]
+        read_spef -corner [$scene name] ${prefix}_$corner.spef
+    }
 }
 
+# Misses left on the extracted layout, or slack under the margins that cover
+# sign-off's own extraction corners, are mended here in an incremental route.
+# Only the plain fill is taken out for the new cells, because the decap was
+# placed ahead of detailed routing and must stay where the router saw it. The
+# route runs even with nothing to mend, since extraction drops the router's
+# patches.
+set setup_margin 0.05
+set hold_margin 0.05
+remove_plain_fill $fill
+read_extracted $::env(TOP_OUT)/eco_before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(TOP_MIN_LAYER) -top_routing_layer $::env(TOP_MAX_LAYER) \
+    -output_drc $::env(TOP_OUT)/reports/eco_drc.rpt -droute_end_iter 64
+check_antennas -report_file $::env(TOP_OUT)/reports/antenna.rpt
+
+filler_placement $fill
+global_connect
+check_placement
+detailed_route -check_only -output_drc $::env(TOP_OUT)/reports/route_drc.rpt
 write_db $::env(TOP_OUT)/5_3_eco.odb
+
+read_extracted $::env(TOP_OUT)/eco_after
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
