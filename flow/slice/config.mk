@@ -25,6 +25,8 @@ slice_config += TIELO_CELL_AND_PORT="sg13g2_tielo L_LO"
 slice_config += PLACE_DENSITY=0.62
 slice_config += OR_SEED=1
 slice_config += SETUP_SLACK_MARGIN=0.05
+slice_config += SPARE_COLUMNS=5
+slice_config += SPARE_ROWS=2
 
 # clock tree
 slice_config += CTS_ROOT_BUFFER=sg13g2_buf_16

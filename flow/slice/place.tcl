@@ -3,6 +3,7 @@ source flow/slice/banks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 open_stage $results/3_1_gpl.odb
+source flow/slice/spares.tcl
 estimate_parasitics -placement
 
 # every switching port gets a buffer beside its pin. scan_en and test_mode

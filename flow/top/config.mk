@@ -30,6 +30,8 @@ export TOP_TM2_PITCH = 60
 # placement
 export TOP_PLACE_DENSITY = 0.35
 export TOP_SEED = 1
+export TOP_SPARE_COLUMNS = 6
+export TOP_SPARE_ROWS = 3
 
 # clock tree and the repairs after it
 export TOP_CTS_MAX_SLEW = 0.18

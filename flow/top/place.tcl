@@ -79,6 +79,8 @@ odb::dbRegion_destroy $band
 # clamps under their slice pins before any repair can buffer a slice output
 place_clamps
 
+source flow/top/spares.tcl
+
 # A buffer at every port but the clocks, which the tree takes. The clamps on
 # the slices' scan outputs drive their ports directly, and their dont_touch
 # would keep those port buffers out, so it is lifted for the call.

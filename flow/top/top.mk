@@ -63,6 +63,7 @@ $(TOP_PD_DIR)/2_floorplan.odb: $(TOP_PD_DIR)/2_floorplan.stamp
 
 # placement, scan chains stitched by location after the first global placement
 $(TOP_PD_DIR)/3_place.stamp: $(TOP_PD_DIR)/2_floorplan.odb flow/top/config.mk flow/top/setup.tcl flow/top/place.tcl flow/top/band.tcl flow/top/clamps.tcl \
+    flow/top/spares.tcl flow/common/spares.tcl \
     flow/top/scan.tcl flow/common/scan.tcl flow/top/layout.sdc $(top_pd_sdc) FORCE
 	@$(top_pd_stamp)
 
