@@ -17,6 +17,7 @@ include tests/top/top_tests.mk
 include tests/mutants/mutants.mk
 include tb/bench.mk
 include tests/netlist/netlist.mk
+include tests/netlist/spares.mk
 include flow/handoff.mk
 
 # reference model against the direct inverse
