@@ -2,7 +2,10 @@
 spare_groups_top = $(shell echo $$(($(TOP_SPARE_COLUMNS) * $(TOP_SPARE_ROWS))))
 spare_groups_slice = $(shell echo $$(($(patsubst SPARE_COLUMNS=%,%,$(filter SPARE_COLUMNS=%,$(slice_config))) \
     * $(patsubst SPARE_ROWS=%,%,$(filter SPARE_ROWS=%,$(slice_config))))))
-spare_check = python3 tests/netlist/spares.py $(NETCHECK_LIBERTY) --groups $(spare_groups_top) $(spare_groups_slice)
+# spares that a metal-only change has taken, as LEVEL/INSTANCE (hdm_slice/spare_3_nand)
+SPARES_USED ?=
+spare_check = python3 tests/netlist/spares.py $(NETCHECK_LIBERTY) --groups $(spare_groups_top) $(spare_groups_slice) \
+    $(foreach name,$(SPARES_USED),--used $(name))
 
 .PHONY: netlist-spares netlist-spares-negative
 netlist-checks: netlist-spares

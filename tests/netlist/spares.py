@@ -12,12 +12,12 @@ TIES = {'tielo': ('sg13g2_tielo', 'lo'), 'tiehi': ('sg13g2_tiehi', 'hi')}
 FANOUT_LIMIT = 8
 
 
-def check_level(label, design, groups_expected):
+def check_level(label, design, groups_expected, used):
     problems = []
     groups = {}
     for name, instance in design.module.instances.items():
         match = SPARE.match(name)
-        if match:
+        if match and name not in used:
             groups.setdefault(int(match.group(1)), {})[match.group(2)] = instance
 
     if len(groups) != groups_expected:
@@ -38,6 +38,8 @@ def check_level(label, design, groups_expected):
             if len(loads) > FANOUT_LIMIT:
                 problems.append('%s drives %d inputs, over the limit of %d' % (tie.name, len(loads), FANOUT_LIMIT))
             for load, pin in loads:
+                if load in used:
+                    continue
                 if not SPARE.match(load) or int(SPARE.match(load).group(1)) != group:
                     problems.append('%s drives %s/%s outside its group' % (tie.name, load, pin))
 
@@ -62,7 +64,7 @@ def check_level(label, design, groups_expected):
                 for pin in ('CLK', 'RESET_B'):
                     if design.pin_net(instance.name, pin) != ties.get('lo'):
                         problems.append('%s/%s is not held low by its tie' % (instance.name, pin))
-        if flops != 1:
+        if flops != 1 and not any(name.startswith('spare_%d_' % group) for name in used):
             problems.append('group %d has %d flops, expected 1' % (group, flops))
 
     cells = sum(len(cells) for cells in groups.values())
@@ -78,6 +80,8 @@ def main():
     parser.add_argument('--slice-netlist', required=True)
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--groups', type=int, nargs=2, required=True, metavar=('TOP', 'SLICE'))
+    parser.add_argument('--used', action='append', default=[], metavar='LEVEL/INSTANCE',
+                        help='a spare that a metal-only change has taken into the logic')
     arguments = parser.parse_args()
 
     cells = {}
@@ -86,8 +90,10 @@ def main():
     slice_module = graph.read_verilog(arguments.slice_netlist)['hdm_slice']
     top_module = graph.read_verilog(arguments.netlist)['hdm_top']
     results = [
-        check_level('hdm_top', graph.Design(top_module, cells, {'hdm_slice': slice_module}), arguments.groups[0]),
-        check_level('hdm_slice', graph.Design(slice_module, cells), arguments.groups[1]),
+        check_level('hdm_top', graph.Design(top_module, cells, {'hdm_slice': slice_module}), arguments.groups[0],
+                    {name.split('/', 1)[1] for name in arguments.used if name.startswith('hdm_top/')}),
+        check_level('hdm_slice', graph.Design(slice_module, cells), arguments.groups[1],
+                    {name.split('/', 1)[1] for name in arguments.used if name.startswith('hdm_slice/')}),
     ]
     passed = results.count(True)
     print('%d passed, %d failed' % (passed, len(results) - passed))
