@@ -182,6 +182,138 @@ lengths, in scan cells:
      - 68
 
 
+Spare cells
+-----------
+
+Both levels carry spare gates for metal-only changes after tape-out. They are
+placed in groups of ten cells in one row, named ``spare_N_CELL`` after the
+group's number and the cell's role. The groups are made after the first
+global placement, ahead of the repairs, and legalized with the rest of the
+logic. They are under ``dont_touch``, so no repair sizes, moves or removes
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs held low
+     - Inputs held high
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 
+     - 
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 
+     - 
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - ``inv_0`` A
+     - ``inv_1`` A
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 
+     - A, B
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 
+     - A, B
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 
+     - A1, A2, B1
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - A0, A1, S
+     - 
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - A
+     - 
+   * - ``flop``
+     - ``sg13g2_dfrbp_1``
+     - D, CLK, RESET_B
+     - 
+
+Each tie cell drives eight inputs of its own group, the kit's fanout limit,
+and every spare output is left open. The flop is a plain flop held in reset
+with its clock low. It is on no scan chain, because the chains are stitched
+before the spares are made and take scan flops alone, and it is no sink of
+the clock tree. A group with both ties also gives a change a constant of
+either value without a new cell.
+
+The slice has ten groups in five columns and two rows over the logic region
+between the inner banks. Each row lies 20 um inside the pin band of bank 1 or
+bank 2, beside the bank's ports. The top has eighteen groups in six columns and
+three rows over its band, from the input distribution to the merge, kept
+40 um clear of the keep-out. The tables below are written from the final
+layouts by ``make spares-table``.
+
+.. include:: spare_groups.inc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hdm_slice``
+     - ``hdm_top``
+   * - Groups, spare cells
+     - 10, 100
+     - 18, 180
+   * - Spare cell area (um2)
+     - 1,288
+     - 2,319
+   * - Placed cells with spares, without
+     - 9,976, 9,876
+     - 18,325, 18,145
+   * - Utilization with spares, without
+     - 54.08%, 54.02%
+     - 81.23%, 81.21%
+
+Utilization is that of the sign-off's placement check, standard cells and
+macros over the core, as the specification defines it. The spares are no
+synthesized cells, since synthesis never sees them.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every base layer of the tape-out and redraws wiring
+only. In SG13G2 the layers that may change are Metal1 to TopMetal1 and the
+vias between them (Via1 to Via4 and TopVia1). TopVia2 and TopMetal2 carry
+only the supply taps, and stay as they are. NWell, Activ, GatPoly, the
+implants (nSD, pSD), ThickGateOx, SalBlock and Cont are frozen, so every cell
+keeps its place and its own drawn Metal1. The router reaches a spare's pins
+from Metal2 through Via1.
+
+A change is made on the final database of the level that holds the logic:
+
+#. The spares nearest the logic are picked from the tables above. A group's
+   flop needs a clock, which comes from the nearest leaf net of the tree.
+#. Every instance is set ``LOCKED``. The spares to be used, and their tie
+   nets, are taken off ``dont_touch``.
+#. Each used input is disconnected from its tie net, which cuts that net at
+   the pin, and is connected to its new net. The spare's output is connected
+   to its loads, which are first disconnected from their old driver.
+#. The design is routed incrementally: ``global_route -start_incremental``,
+   the wires of every touched net destroyed (tie nets included),
+   ``global_route -end_incremental``, ``detailed_route``, antenna repair, and
+   ``detailed_route`` again where the repair added diodes. Only the touched
+   nets may change.
+#. The final DEF, netlist, parasitics and GDS are written as for a release.
+
+The changed layout is then checked as follows:
+
+* Placement equals that of the tape-out database, by the sign-off's
+  ``frozen`` check with the placement frozen, and an XOR of the frozen layers
+  of both GDS files finds nothing.
+* The netlist is proved equal to the changed RTL, and the whole sign-off
+  runs (routing, antenna, DRC, LVS, slack, electrical, clocks).
+* The netlist checks run with the used spares named in ``SPARES_USED``, so
+  the spare check holds the unused groups as before.
+* Where a spare flop was used, the clock tree is checked again at every
+  corner and mode.
+
 Obligations of the chip
 -----------------------
 
