@@ -220,6 +220,16 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 53.9% slice utilization
      - two_lanes.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
+   * - both
+     - spare groups, 10 a slice and 18 at the top, rebuilt from synthesis
+     - sign-off parts, PASS at both levels
+     - +0.070, +1.636
+     - 0
+     - +0.098, +0.137
+     - not read
+     - 0
+     - 54.08% slice utilization
+     - spares.rst
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since
