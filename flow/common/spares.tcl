@@ -59,9 +59,8 @@ proc spare_groups {box columns rows} {
         }
     }
 
-    # Repairs size, remove and rebuild cells that were put in by hand, and
-    # would merge or split the ties. dont_touch on the wired cells and their
-    # tie nets keeps all of them as they are.
+    # set once the cells are wired, or the repairs may resize or drop the
+    # unloaded spares and split their tie nets
     set_dont_touch [get_cells spare_*]
     set_dont_touch [get_nets {spare_*_lo spare_*_hi}]
     puts "spares: $index groups of [expr {[llength $::spare_cells] / 4 + 2}] cells"
