@@ -26,6 +26,15 @@ slice_config += PLACE_DENSITY=0.62
 slice_config += OR_SEED=1
 slice_config += SETUP_SLACK_MARGIN=0.05
 
+# reset tree, kept as built by every later stage
+slice_config += RESET_PORT=rst_n
+slice_config += RESET_PORT_STAGES=1
+slice_config += RESET_TREE_FANOUT=8
+slice_config += RESET_TREE_MAX_WIRE=600
+slice_config += RESET_TREE_WIRE_CAP=0.19
+slice_config += RESET_TREE_LOAD_PER_DRIVE=10
+slice_config += RESET_TREE_CELLS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+
 # clock tree
 slice_config += CTS_ROOT_BUFFER=sg13g2_buf_16
 slice_config += CTS_DELAY_BUFFER=sg13g2_buf_2

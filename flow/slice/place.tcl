@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # buffered by fanout with -case_ports, which also gives scan_en its tree.
 buffer_ports
 source flow/slice/reset_tree.tcl
-build_reset_tree rst_n {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+build_reset_tree $::env(RESET_PORT)
 repair_design -case_ports
 keep_bank_cells
 detailed_placement
