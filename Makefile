@@ -10,6 +10,7 @@ all: slice-grt top-grt
 
 include tools/tools.mk
 include flow/slice/slice.mk
+include flow/slice/reset.mk
 include flow/top/top.mk
 include flow/antenna.mk
 include tests/slice/slice_tests.mk
