@@ -220,6 +220,16 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 53.9% slice utilization
      - two_lanes.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
+   * - slice
+     - reset tree kept through the repairs, sign-off's slack, electrical and clocks groups
+     - final, 3 groups passed
+     - +0.697
+     - 0
+     - +0.104
+     - 0
+     - not run
+     - 
+     - slice/reset_tree.rst (recovery +1.425)
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

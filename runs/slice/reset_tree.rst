@@ -1,0 +1,113 @@
+Slice reset tree kept through the repairs
+=========================================
+
+In release 1.1 the slice's recovery path ran from ``rst_n`` through 26
+buffers to ``g_bank[3].u_sram.din_q[33]``, with chains of ``sg13g2_buf_16``
+(``load_slew3156`` to ``load_slew3163``) and ``fanout`` and ``load_slew``
+buffers between the levels of the tree built at placement. Recovery met
+sign-off at the slow corner by 0.841 ns, the smallest slack of the slice.
+
+Cause
+-----
+
+The reset report (see "Reset tree" in the slice back end manual) was run on
+each stage database of the release build. The tree was built with 292
+buffers in 3 levels, and the repairs then added to it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Repair
+     - Added on the tree
+     - Reason
+   * - placement
+     - ``repair_design``
+     - 143 ``fanout``, 35 ``load_slew``
+     - Crosstalk cures on 39 reset nets (RSZ-9970), no Liberty limit. With
+       the cures turned off the same repair added 32.
+   * - placement
+     - ``repair_timing``
+     - port buffer replaced by ``rebuffer2088``, 815 cells resized
+     - Sizing of all cells before routing (RSZ-9969)
+   * - clock tree
+     - ``repair_timing``
+     - 9 ``fanout``, 69 ``load_slew``
+     - Recovery was the worst endpoint against the built tree (-0.097 ns)
+   * - global route, extracted repair
+     - ``repair_timing``, ``repair_design``
+     - none
+     -
+
+No tree net broke the slew, capacitance or fanout limit before the
+placement repair. The reset path was deepened by the crosstalk cures and the
+timing repair, not by the limits.
+
+Fix
+---
+
+The tree is now built by location and wire length, every pin at the same
+depth, and its nets and buffers are marked ``dont_touch``. The mark is held
+in the database and no later repair touched the tree. It was built in 8
+levels (263, 43, 12, 9, 6, 5, 4 and 3 buffers) below the port's buffer,
+which was resized to ``sg13g2_buf_8``. ``make slice-final`` now ends with
+the reset report, which fails on a deeper tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Kept tree
+   * - Buffers on ``rst_n``
+     - 549
+     - 346
+   * - Depth, port to reset pin
+     - 8 to 26
+     - 9 to 9
+   * - Insertion delay, slow corner (ns)
+     - 1.294 to 3.224
+     - 1.387 to 2.706
+   * - Recovery slack, slow corner, sign-off (ns)
+     - +0.841
+     - +1.425
+   * - Removal slack, fast corner, sign-off (ns)
+     - +0.406
+     - +0.365
+   * - Setup slack of the ``clk`` group, slow corner, sign-off (ns)
+     - +0.879
+     - +0.697
+   * - Hold slack, sign-off (ns)
+     - +0.092
+     - +0.104
+
+The insertion delays come from the reset report on ``6_final.odb`` with the
+final slow parasitics, for the release on the database of the release
+build. The slacks come from ``signoff run signoff/hdm_slice.toml --only
+slack,electrical,clocks``, which passed all three groups::
+
+    PASS  slack        42 of 42 items passed, 35 s
+    PASS  electrical   19 of 19 items passed, 35 s
+    PASS  clocks       10 of 10 items passed, 50 s
+
+The report on the new layout::
+
+    reset: 1818 reset pins, 346 buffers, depth 9 to 9 (spread 0), limit 9
+    reset: insertion delay 1.387 to 2.706 ns, latest at g_bank\[0\].u_mbist.count\[9\]$_DFFE_PN0P_/RESET_B
+    pass reset: depth 9 within 9
+
+On the release database it failed twice. With no levels recorded it stopped
+with ``FAIL reset: the database records no levels of a reset tree``, and with
+``RESET_DEPTH_LIMIT=4`` (its 3 levels and the port's buffer) it stopped with
+``FAIL reset: depth 26 exceeds 4``.
+
+Open
+----
+
+The repairs still report 11 tree nets of the routed slice as open to
+crosstalk (RSZ-9971, up to 0.75 of the supply on ``reset_tree_5_23009``).
+Sign-off has no noise check, so this is unverified either way. The setup
+slack of the ``clk`` group fell by 0.18 ns on a path of the butterfly,
+because the placement changed with the tree. The whole sign-off was not run,
+so the ``record`` and ``rebuilt`` checks and the committed hand-off views
+were not brought up to date.
