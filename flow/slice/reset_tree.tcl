@@ -116,7 +116,6 @@ proc build_reset_tree {port} {
         set next {}
         set index 0
         foreach group [reset_groups $points] {
-            set cell [reset_cell $group]
             if {[llength $group] == 1} {
                 lassign [lindex $group 0] name x y
                 set distance [expr {abs($port_x - $x) + abs($port_y - $y)}]
@@ -131,6 +130,7 @@ proc build_reset_tree {port} {
                 }]] 0]
                 lassign $nearest -> x y
             }
+            set cell [reset_cell [concat $group [list [list buffer $x $y 0]]]]
             set load_pins [lmap point $group {sta::find_pin [lindex $point 0]}]
             set name reset_tree_${level}_$index
             set inst [insert_buffer -buffer_cell $cell -load_pins $load_pins \
