@@ -223,13 +223,13 @@ markers where no sign-off ran. Records of the runs are in the files named.
    * - slice
      - reset tree kept through the repairs, sign-off's slack, electrical and clocks groups
      - final, 3 groups passed
-     - +0.697
+     - +1.258
      - 0
-     - +0.104
+     - +0.079
      - 0
      - not run
      - 
-     - slice/reset_tree.rst (recovery +1.425)
+     - slice/reset_tree.rst (recovery +2.485)
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

@@ -53,6 +53,13 @@ levels (263, 43, 12, 9, 6, 5, 4 and 3 buffers) below the port's buffer,
 which was resized to ``sg13g2_buf_8``. ``make slice-final`` now ends with
 the reset report, which fails on a deeper tree.
 
+The first build of the kept tree sized each repeater for its one input pin
+alone, so the four upper levels were ``sg13g2_buf_2`` cells that each drove
+about 600 um of wire in 0.4 to 0.5 ns at the slow corner. Its insertion delay
+was 1.387 to 2.706 ns and recovery at sign-off +1.425 ns, and 11 tree nets
+drew crosstalk warnings after the extracted repair. Each buffer is now sized
+for the wire up to its own place, which gives the figures below.
+
 .. list-table::
    :header-rows: 1
 
@@ -67,33 +74,33 @@ the reset report, which fails on a deeper tree.
      - 9 to 9
    * - Insertion delay, slow corner (ns)
      - 1.294 to 3.224
-     - 1.387 to 2.706
+     - 1.262 to 1.580
    * - Recovery slack, slow corner, sign-off (ns)
      - +0.841
-     - +1.425
+     - +2.485
    * - Removal slack, fast corner, sign-off (ns)
      - +0.406
-     - +0.365
+     - +0.366
    * - Setup slack of the ``clk`` group, slow corner, sign-off (ns)
      - +0.879
-     - +0.697
+     - +1.258
    * - Hold slack, sign-off (ns)
      - +0.092
-     - +0.104
+     - +0.079
 
 The insertion delays come from the reset report on ``6_final.odb`` with the
 final slow parasitics, for the release on the database of the release
 build. The slacks come from ``signoff run signoff/hdm_slice.toml --only
 slack,electrical,clocks``, which passed all three groups::
 
-    PASS  slack        42 of 42 items passed, 35 s
-    PASS  electrical   19 of 19 items passed, 35 s
-    PASS  clocks       10 of 10 items passed, 50 s
+    PASS  electrical   19 of 19 items passed, 31 s
+    PASS  slack        42 of 42 items passed, 31 s
+    PASS  clocks       10 of 10 items passed, 44 s
 
 The report on the new layout::
 
     reset: 1818 reset pins, 346 buffers, depth 9 to 9 (spread 0), limit 9
-    reset: insertion delay 1.387 to 2.706 ns, latest at g_bank\[0\].u_mbist.count\[9\]$_DFFE_PN0P_/RESET_B
+    reset: insertion delay 1.262 to 1.580 ns, latest at g_bank\[0\].u_sram.addr_q\[8\]$_DFF_PN0_/RESET_B
     pass reset: depth 9 within 9
 
 On the release database it failed twice. With no levels recorded it stopped
@@ -104,10 +111,11 @@ with ``FAIL reset: the database records no levels of a reset tree``, and with
 Open
 ----
 
-The repairs still report 11 tree nets of the routed slice as open to
-crosstalk (RSZ-9971, up to 0.75 of the supply on ``reset_tree_5_23009``).
-Sign-off has no noise check, so this is unverified either way. The setup
-slack of the ``clk`` group fell by 0.18 ns on a path of the butterfly,
-because the placement changed with the tree. The whole sign-off was not run,
+Placement repair still reports 7 upper tree nets as open to crosstalk
+(RSZ-9971, up to 0.74 of the supply on ``reset_tree_4_53006``), which the
+marks leave as they are. The repair on extracted parasitics reports none,
+and sign-off has no noise check. Hold at sign-off fell from +0.092 to
++0.079 ns at the fast corner, from ``g_bank[3].u_sram.din_q[47]`` into its
+SRAM, a path that the tree does not touch. The whole sign-off was not run,
 so the ``record`` and ``rebuilt`` checks and the committed hand-off views
 were not brought up to date.
