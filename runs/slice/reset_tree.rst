@@ -108,6 +108,42 @@ with ``FAIL reset: the database records no levels of a reset tree``, and with
 ``RESET_DEPTH_LIMIT=4`` (its 3 levels and the port's buffer) it stopped with
 ``FAIL reset: depth 26 exceeds 4``.
 
+At the top
+----------
+
+The top was laid out again on the new slice views (``make slice-views
+top-final top-flat``), and flat timing met in every mode and corner, with
++0.633 ns of setup at the slow corner and +0.068 ns of hold at the fast one.
+In a flat session of the functional mode, the worst recovery path into a
+slice runs from ``u_band0.slice_rst_n`` through an inverter, the
+``test_mode`` multiplexer, an ``sg13g2_inv_8`` and one top buffer to
+``u_slice0/rst_n``, then through the port's buffer and the 8 tree levels to
+``u_slice0/g_bank[1].u_sram.dout[46]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Kept tree
+   * - Buffers inside the slice
+     - 26
+     - 9
+   * - Recovery slack into ``u_slice0``, slow corner (ns)
+     - +2.878
+     - +5.043
+   * - Recovery slack into ``u_slice1`` to ``u_slice3``, slow corner (ns)
+     - +3.404 to +3.706
+     - +5.875 to +5.925
+   * - Removal slack into the slices, fast corner (ns)
+     - not measured
+     - +0.651 to +0.904
+
+These come from the flat session of ``make top-flat`` with the slices'
+final netlists and parasitics, queried with ``report_checks -through`` each
+slice's ``rst_n`` pin. The release column was taken from the release
+build's top and slices in the same way.
+
 Open
 ----
 
@@ -116,6 +152,9 @@ Placement repair still reports 7 upper tree nets as open to crosstalk
 marks leave as they are. The repair on extracted parasitics reports none,
 and sign-off has no noise check. Hold at sign-off fell from +0.092 to
 +0.079 ns at the fast corner, from ``g_bank[3].u_sram.din_q[47]`` into its
-SRAM, a path that the tree does not touch. The whole sign-off was not run,
-so the ``record`` and ``rebuilt`` checks and the committed hand-off views
-were not brought up to date.
+SRAM, a path that the tree does not touch.
+
+The whole sign-off was not run at either level, nor the top's GDS, its own
+sign-off groups or the netlist checks. The ``record`` and ``rebuilt`` checks
+will fail until the figures and the committed hand-off views are brought up
+to date from a full build.
