@@ -240,6 +240,16 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 54.08% slice utilization
      - spares.rst
+   * - slice
+     - reset tree kept through the repairs, sign-off's slack, electrical and clocks groups
+     - final, 3 groups passed
+     - +1.258
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - 
+     - slice/reset_tree.rst (recovery +2.485)
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since
