@@ -4,11 +4,11 @@ proc decap_cell {name} {
     expr {[dict exists $::decap_cells $name]}
 }
 
-# Decap cells in the free sites of the rows inside BOXES (um), before detailed
-# routing, so that the router sees their Metal1. KEEP sites stay free beside
-# every other cell for later repairs. Where the boxes hold more than
-# TARGET_FF, each gap is filled to the same share.
-proc place_decap {boxes target_ff keep} {
+# Decap cells in the free sites of the rows inside BOXES and outside AVOID
+# (um), before detailed routing, so that the router sees their Metal1. KEEP
+# sites stay free beside every other cell for later repairs. Where the boxes
+# hold more than TARGET_FF, each gap is filled to the same share.
+proc place_decap {boxes target_ff keep {avoid {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
@@ -29,18 +29,23 @@ proc place_decap {boxes target_ff keep} {
         if {![$inst isPlaced]} continue
         set box [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
-            lappend obstacles $box
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         } else {
             dict lappend taken [$box yMin] [list [expr {[$box xMin] - $keep * $site}] [expr {[$box xMax] + $keep * $site}]]
         }
     }
     foreach blockage [$block getBlockages] {
-        lappend obstacles [$blockage getBBox]
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $avoid {
+        lappend obstacles [lmap value $box {expr {round($value * $dbu)}}]
     }
     foreach box $obstacles {
+        lassign $box x0 y0 x1 y1
         foreach y [dict keys $rows] {
-            if {$y < [$box yMin] || $y >= [$box yMax]} continue
-            dict lappend taken $y [list [$box xMin] [$box xMax]]
+            if {$y < $y0 || $y >= $y1} continue
+            dict lappend taken $y [list $x0 $x1]
         }
     }
 
@@ -98,6 +103,8 @@ proc place_decap {boxes target_ff keep} {
     set per_width [expr {[dict get $::decap_cells [$largest getName] capacitance_ff] / [$largest getWidth]}]
     set share [expr {min(1.0, $target_ff / max(1.0, $capacity * $per_width))}]
 
+    # Decap is laid as fixed. The repairs after routing legalize around it,
+    # where placed decap had let them shift thousands of cells.
     set count 0
     set total 0.0
     foreach gap $placed_gaps {
@@ -112,7 +119,7 @@ proc place_decap {boxes target_ff keep} {
                 set inst [odb::dbInst_create $block $master DECAP_$count]
                 $inst setOrient [$row getOrient]
                 $inst setLocation $x [[$row getBBox] yMin]
-                $inst setPlacementStatus PLACED
+                $inst setPlacementStatus FIRM
                 set x [expr {$x + $sites * $site}]
                 set free [expr {$free - $sites}]
                 set total [expr {$total + [dict get $::decap_cells [$master getName] capacitance_ff]}]

@@ -62,7 +62,6 @@ slice_config += FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 # decap ahead of detailed routing, beside the macros and over the named units
 slice_config += DECAP_TARGET_PF=3400
 slice_config += DECAP_KEEP_SITES=2
-slice_config += DECAP_UNITS="u_butterfly u_gather u_issue"
 
 # repair on extracted parasitics
 slice_config += ECO_SLEW_MARGIN=20
