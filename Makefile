@@ -63,9 +63,9 @@ ci: unit function early
 # each level's hand-off views before its sign-off, which holds the committed ones equal to them
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) slice-final slice-views slice-clocks handoff-slice-views
+	$(MAKE) slice-final slice-views slice-clocks slice-check-decap handoff-slice-views
 	signoff run signoff/hdm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) top-final top-gds top-check-final top-picture handoff-top-views
+	$(MAKE) top-final top-gds top-check-final top-check-decap top-picture handoff-top-views
 	$(MAKE) -k -j 6 signoff-top-run top-flat antenna-strict netlist-checks \
 	    NETLIST_TOP=$(TOP_PD_DIR)/final.v NETLIST_SLICE=$(SLICE_PD_DIR)/final.v
 	$(MAKE) handoff
