@@ -625,18 +625,19 @@ a whole cycle's charge within it would take 0.41 / 0.12 = 3.4 nF in a slice and
 0.17 / 0.12 = 1.4 nF at the top, and these are the flows' targets.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed before
-detailed routing in the free sites where the current is drawn. In the slice
-these are the rows beside the SRAMs, the bank bands along their pin edges and
-the rows over the lanes, the gather and the bank issue and steering logic. At
-the top they are the rows over the band from the input distribution to the
+detailed routing in the free sites where the current is drawn, and are fixed
+there. In the slice these are all rows of the logic region, with the lanes,
+the gather and the bank issue and steering logic, and the rows beside the
+SRAMs. The bank bands along the SRAMs' pin edges are left free, because the
+last timing repair adds its hold buffers at the SRAM inputs there. At the top
+the decap goes in the rows over the band from the input distribution to the
 merge. Two sites beside every logic cell are left to plain fill, so that later
-repairs find room. The slice's target does not fit in those rows, so the slice
-takes all that they hold. The capacitance of a cell is estimated from the
-drawn gate area of its two transistors and the oxide thickness of the kit's
-typical models (2.24 nm n-channel, 1.97 nm p-channel), about 48 fF for
+repairs find room. The capacitance of a cell is estimated from the drawn gate
+area of its two transistors and the oxide thickness of the kit's typical
+models (2.24 nm n-channel, 1.97 nm p-channel), about 48 fF for
 ``sg13g2_decap_8`` and 24 fF for ``sg13g2_decap_4``. The estimate leaves out
-junction, overlap and wiring capacitance, and the capacitance of the cells
-and SRAM arrays that do not switch, which also holds charge. Leakage is the
+junction, overlap and wiring capacitance, and the capacitance of the cells and
+SRAM arrays that do not switch, which also holds charge. Leakage is the
 Liberty's ``cell_leakage_power`` at the typical corner (typ_1p20V_25C) and at
 the fast corner (fast_1p32V_m40C), where gate leakage is highest.
 
@@ -653,25 +654,28 @@ the fast corner (fast_1p32V_m40C), where gate leakage is highest.
      - 3.4 nF
      - 1.4 nF
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
-     - 32,217 and 1,156
-     - 25,790 and 2,841
+     - 63,303 and 1,448
+     - 25,897 and 2,656
    * - Decap area
-     - 0.418 mm2
+     - 0.815 mm2
      - 0.348 mm2
    * - Decap capacitance (estimate)
-     - 1.57 nF
+     - 3.07 nF
      - 1.31 nF
    * - Droop from one cycle's charge on the decap alone
-     - 0.26 V (22%)
+     - 0.13 V (11%)
      - 0.13 V (11%)
    * - Added leakage, typical / fast corner
-     - 26 / 96 uW
+     - 51 / 188 uW
      - 22 / 80 uW
 
-At the top the decap holds a cycle's charge close to the allowed droop. In a
-slice it holds 1.57 x 0.12 = 0.19 nC within 120 mV, about half a cycle's
-charge, and the rest must come through the grid within the cycle. The added
-leakage is under 0.2% of the slice's power in the window.
+Neither level reaches its target, because the free rows hold no more decap
+once the bank bands and the repairs' sites are kept free. On the decap alone a
+cycle's charge droops either rail by 0.13 V, 11% of the supply against the 10%
+allowed, and the
+capacitance of the logic that does not switch and the grid's current within
+the cycle make up the rest. The added leakage is 0.1% of the slice's power in
+the window at the typical corner, and 0.4% at the fast one.
 
 Test
 ----

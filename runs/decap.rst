@@ -111,3 +111,47 @@ Open
   will fail until ``make update-views`` is run. Flat timing, the netlist
   checks, the stricter antenna deck, the power and drop runs and the whole
   sign-off were not run on this build.
+
+Fixed decap, free bank bands
+----------------------------
+
+With the spares and the kept reset tree merged in, the slice's repair on
+extracted parasitics added 339 hold buffers at the SRAM inputs, in bank bands
+that the decap had filled. The decap was placed as movable, so the repair's
+legalization moved it and the logic around it:
+
+::
+
+    5_4_eco.log (slice)
+    [WARNING DPL-9537] On the routed layout 27520 cell(s) moved over 12 rows, DECAP_20386 by 755.6 um, since no place was free nearer.
+    worst slack max 1.217     (before the repair)
+    worst slack max -0.826    (after it)
+
+The decap is now laid as fixed, and the slice's bank bands take none. Every
+other free row of the slice takes decap, two sites away from the logic, since
+the rows beside the macros and over the named units alone held only 0.91 nF.
+The top's repair on extracted parasitics was undone by the tool itself
+(DPL-0002 above), because its refill found only decap cells for gaps of one
+to three sites. It now runs as an incremental route with the standard repair
+commands, as the slice's does, and takes out only the plain fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
+     - 63,303 and 1,448
+     - 25,897 and 2,656
+   * - Decap capacitance (estimate)
+     - 3.07 nF
+     - 1.31 nF
+   * - Leakage added, typical / fast
+     - 51 / 188 uW
+     - 22 / 80 uW
+   * - Setup and hold in the flow, final layout
+     - +1.324 and +0.089 ns
+     - +1.191 and +0.124 ns (router's extraction)
+
+The figures of the release build are in the release record.
