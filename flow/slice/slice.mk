@@ -87,7 +87,7 @@ $(SLICE_PD_DIR)/5_3_fill.odb: $(SLICE_PD_DIR)/5_3_fill.stamp
 
 # repair on extracted parasitics, as an incremental route of the filled layout
 $(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb flow/slice/eco.tcl flow/slice/banks.tcl flow/common/extract.tcl flow/common/kit.tcl \
-    flow/common/decap.tcl constraints/hdm_slice_func.sdc FORCE
+    flow/common/decap.tcl flow/common/decap_cells.tcl constraints/hdm_slice_func.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/5_4_eco.odb: $(SLICE_PD_DIR)/5_4_eco.stamp

@@ -8,6 +8,9 @@ TOP_SLICE_LIB_SLOW := $(TOP_PD_DIR)/abstract/hdm_slice_slow_1p08V_125C.lib
 TOP_SLICE_LIB_FAST := $(TOP_PD_DIR)/abstract/hdm_slice_fast_1p32V_m40C.lib
 endif
 
+# every stage from the placement on times the design with the slice's views
+top_pd_slice_views = $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+
 top_pd_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hdm_top.json"))["files"]))')
 top_pd_sdc = constraints/hdm_top_func.sdc constraints/hdm_top_common.sdc
 top_pd_env = env TOP_OUT=$(TOP_PD_DIR) TOP_NETLIST=$(TOP_PD_DIR)/synth.v TOP_SDC=flow/top/layout.sdc \
@@ -62,7 +65,7 @@ $(TOP_PD_DIR)/2_floorplan.odb: $(TOP_PD_DIR)/2_floorplan.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/2_floorplan.log,flow/top/floorplan.tcl)
 
 # placement, scan chains stitched by location after the first global placement
-$(TOP_PD_DIR)/3_place.stamp: $(TOP_PD_DIR)/2_floorplan.odb flow/top/config.mk flow/top/setup.tcl flow/top/place.tcl flow/top/band.tcl flow/top/clamps.tcl \
+$(TOP_PD_DIR)/3_place.stamp: $(TOP_PD_DIR)/2_floorplan.odb $(top_pd_slice_views) flow/top/config.mk flow/top/setup.tcl flow/top/place.tcl flow/top/band.tcl flow/top/clamps.tcl \
     flow/top/spares.tcl flow/common/spares.tcl \
     flow/top/scan.tcl flow/common/scan.tcl flow/top/layout.sdc $(top_pd_sdc) FORCE
 	@$(top_pd_stamp)
@@ -72,7 +75,7 @@ $(TOP_PD_DIR)/3_place.odb: $(TOP_PD_DIR)/3_place.stamp
 
 # clock tree, then repair in every mode and corner
 top_pd_modes = flow/top/layout.sdc $(top_pd_sdc) constraints/hdm_top_shift.sdc constraints/hdm_top_sleep.sdc
-$(TOP_PD_DIR)/4_cts.stamp: $(TOP_PD_DIR)/3_place.odb $(TOP_SLICE_LIB_FAST) flow/top/config.mk flow/top/open.tcl flow/top/band.tcl \
+$(TOP_PD_DIR)/4_cts.stamp: $(TOP_PD_DIR)/3_place.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/band.tcl \
     flow/top/clock_tree.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
@@ -80,7 +83,7 @@ $(TOP_PD_DIR)/4_cts.odb: $(TOP_PD_DIR)/4_cts.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/4_cts.log,flow/top/clock_tree.tcl)
 
 # diodes at the slice boundary, then global route
-$(TOP_PD_DIR)/5_1_grt.stamp: $(TOP_PD_DIR)/4_cts.odb flow/top/config.mk flow/top/open.tcl flow/top/band.tcl flow/top/global_route.tcl flow/top/antenna_diodes.tcl \
+$(TOP_PD_DIR)/5_1_grt.stamp: $(TOP_PD_DIR)/4_cts.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/band.tcl flow/top/global_route.tcl flow/top/antenna_diodes.tcl \
     $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
@@ -88,7 +91,7 @@ $(TOP_PD_DIR)/5_1_grt.odb: $(TOP_PD_DIR)/5_1_grt.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/5_1_grt.log,flow/top/global_route.tcl)
 
 # detailed route, antennas and fill
-$(TOP_PD_DIR)/5_2_route.stamp: $(TOP_PD_DIR)/5_1_grt.odb flow/top/config.mk flow/top/open.tcl flow/top/route.tcl \
+$(TOP_PD_DIR)/5_2_route.stamp: $(TOP_PD_DIR)/5_1_grt.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/route.tcl \
     flow/top/decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
@@ -96,15 +99,15 @@ $(TOP_PD_DIR)/5_2_route.odb: $(TOP_PD_DIR)/5_2_route.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/5_2_route.log,flow/top/route.tcl)
 
 # last misses mended on the extracted layout
-$(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb flow/top/config.mk flow/top/open.tcl flow/top/eco.tcl \
-    flow/common/decap.tcl $(top_pd_modes) FORCE
+$(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/eco.tcl \
+    flow/common/decap.tcl flow/common/extract.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
 $(TOP_PD_DIR)/5_3_eco.odb: $(TOP_PD_DIR)/5_3_eco.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/5_3_eco.log,flow/top/eco.tcl)
 
 # final views and reports
-$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_3_eco.odb flow/top/config.mk flow/top/open.tcl flow/top/final.tcl \
+$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_3_eco.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/final.tcl \
     flow/top/final_report.tcl flow/common/extract.tcl flow/common/extract_def.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
