@@ -274,11 +274,11 @@ layouts by ``make spares-table``.
      - 1,288
      - 2,319
    * - Placed cells with spares, without
-     - 9,976, 9,876
-     - 18,325, 18,145
+     - 9,212, 9,112
+     - 18,567, 18,387
    * - Utilization with spares, without
-     - 54.08%, 54.02%
-     - 81.23%, 81.21%
+     - 53.93%, 53.88%
+     - 81.25%, 81.23%
 
 Utilization is that of the sign-off's placement check, standard cells and
 macros over the core, as the specification defines it. The spares are no
@@ -345,8 +345,8 @@ The block leaves these to the chip, and its sign-off does not cover them:
 Sign-off figures
 ----------------
 
-The figures of release 1.1 come from one ``make signoff`` from a clean
-checkout of commit 87cd628, whose whole sign-off runs passed at both levels.
+The figures of release 1.2 come from one ``make signoff`` from a clean
+checkout of commit b2af837, whose whole sign-off runs passed at both levels.
 The release notes list the rest.
 
 .. list-table::
@@ -356,20 +356,23 @@ The release notes list the rest.
      - ``hdm_slice``
      - ``hdm_top``
    * - Setup slack, slow corner (ns)
-     - +0.841
-     - +1.276
+     - +1.324
+     - +1.175
    * - Hold slack, fast corner (ns)
-     - +0.092
-     - +0.116
+     - +0.089
+     - +0.120
    * - Flat timing, worst setup and hold (ns)
      - 
-     - +0.320 slow, +0.078 fast
+     - +1.324 slow, +0.089 fast
    * - Static IR drop
-     - ``VDD_SW`` 0.073%, ``VSS`` 0.104%
-     - ``VDD`` 0.151%, ``VDD_SW`` 0.395%, ``VSS`` 0.342%
+     - ``VDD_SW`` 0.088%, ``VSS`` 0.094%
+     - ``VDD`` 0.148%, ``VDD_SW`` 0.392%, ``VSS`` 0.340%
    * - Power in the transform window (mW)
-     - 51.7
-     - 227.8 with the slices
+     - 51.5
+     - 226.3 with the slices
+   * - Decap (estimate)
+     - 3.07 nF on ``VDD_SW``
+     - 1.31 nF on ``VDD``
    * - Clock-pin slew, typical (ps)
-     - 116
+     - 122
      - 101

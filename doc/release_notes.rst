@@ -1,6 +1,183 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds decoupling capacitance and spare cells to both layouts of
+``hdm_top``, keeps the slice's reset tree through the repairs, and times the
+slices in flat timing with the Liberty and parasitics of their own sign-off.
+The function, the ports, the registers, the bench and both outlines are those
+of release 1.1, which still builds from commit 87cd628. Its figures come from
+one ``make signoff`` from a clean checkout of commit b2af837 with an empty
+build folder at ``THREADS=4``, which rebuilt both levels from the RTL, ran the
+whole sign-off of each level with ``--record``, flat timing, the stricter
+antenna deck and every netlist check, and gathered the hand-off. The release
+runs (``signoff run --release``, each level in its own output folder)
+followed on the same build. The changes are recorded in the run record
+Release 1.2.
+
+Signed off in 1.2
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hdm_slice``
+     - ``hdm_top``
+   * - Sign-off run, whole
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Sign-off run, release
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - Setup slack, slow corner, func (ns)
+     - +1.324
+     - +1.175
+   * - Hold slack, fast corner (ns)
+     - +0.089
+     - +0.120
+   * - Setup slack, slow corner, shift (ns)
+     - +26.62
+     - +2.827
+   * - Cells after synthesis, placed with spares
+     - 6,302, 9,212
+     - 13,879, 18,567
+   * - Spare groups, cells
+     - 10, 100
+     - 18, 180
+   * - Decap cells, capacitance (estimate)
+     - 64,751, 3.07 nF on ``VDD_SW``
+     - 28,558, 1.31 nF on ``VDD``
+   * - Utilization without spares and decap, with spares, with decap too
+     - 53.88%, 53.93%, 89.2%
+     - 81.23%, 81.25%, 84.2%
+   * - Frame, workload run (cycles)
+     - 22,576
+     - 22,576
+   * - Power in the transform window (mW), leakage (uW)
+     - 51.5, 56
+     - 226.3 (slices 4 x 51.5), 25
+   * - Static IR drop
+     - VDD_SW 0.088%, VSS 0.094%
+     - VDD 0.148%, VDD_SW 0.392%, VSS 0.340%
+   * - Static IR drop at 1.25 x, both levels added
+     - 
+     - VDD 0.19%, VDD_SW 0.60%, VSS 0.54% (limit 2%)
+   * - Clock-pin slew, typical (ps)
+     - 122.0
+     - 106.9
+   * - Mutants caught, all and control draws
+     - 93% and 90%
+     - 93% and 90%
+   * - Line and branch coverage
+     - 100% and 100%
+     - 100% and 100%
+
+The project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, every mode at both corners, one session each
+     - met: setup +1.324 ns slow, hold +0.089 ns fast; inside the slices equal to the slice's sign-off in every mode and corner; spectra and scan inputs +0.312 and +0.339 ns of hold fast
+   * - Slice reset tree
+     - depth 9 at every reset pin, within the tree's 8 levels and the port's buffer
+   * - Decap of the final layouts
+     - 64,751 cells in the slice on ``VDD_SW`` and ``VSS``, 28,558 at the top on ``VDD`` and ``VSS``, none off its supplies
+   * - Stricter antenna deck on the merged GDS
+     - 0 markers on the merged GDS
+   * - Slice outputs clamped, UPF consistent with the netlist
+     - 13 passed, 0 failed on the final netlists
+   * - Spare groups on the final netlists
+     - 18 groups (180 cells) at the top and 10 (100) in the slice, every input on its group's ties, no output loaded, flops held in reset with the clock low; the check fails on a spare flop on the clock and on one on the reset
+   * - Gate-level power cycle (Icarus), by command and by unrequested falls of ``pwr_good``
+     - pass, as in release 1.1
+   * - Memory BIST on the final netlist
+     - pass: DONE and PASS on all 16 macros
+   * - Scan flush through all 21 chains
+     - 21 chains (16 of 454 or 455, 4 of 769, 1 of 68), 0 wrong bits, no spare flop in a chain
+   * - Control outputs after reset, four-state
+     - pass on RTL and final netlist
+   * - Views check and hand-off SDC check
+     - views check 10 passed, 0 failed (the arcs of s_axis_tdata[0] and m_axis_tdata[0] within 22 ps of flat timing, tolerance 30 ps); hand-off SDC 63 passed, 0 failed at three corners, and the check fails on a file that still calls the sign-off command's procedure
+   * - Planted mutants (``make mutant-tests``)
+     - 11 passed, 0 failed: 7 survivors caught by the bench meant for them, 1 listed
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Decap. ``sg13g2_decap_8`` and ``sg13g2_decap_4`` are placed ahead of
+  detailed routing, fixed, two sites away from the logic. The slice takes
+  them in every free row outside its bank bands, and the top in the rows over
+  its band. Plain fill takes what is left after routing. The amount and the
+  droop are derived in the specification (Grid and IR drop), and the
+  integration notes give the switch's load on ``VDD_SW``.
+* Spares. Ten groups a slice and eighteen at the top, of ten cells each, are
+  made after the first global placement under ``dont_touch``. Their inputs
+  are tied, their outputs open, and their flops are in no scan chain and no
+  clock tree. The integration notes list the groups and the steps of a
+  metal-only change.
+* The slice's reset tree is built by location and wire length and kept
+  through every stage. Its depth is 9 buffers at every pin, where release
+  1.1 had 8 to 26 after the repairs had added crosstalk and timing buffers.
+* Flat timing, the top's flow and the hand-off checks read the stock flow's
+  Liberty, as sign-off does, and both levels' final parasitics are extracted
+  from the final DEF by OpenROAD in a session of their own, as sign-off
+  extracts them.
+* The top's repair on extracted parasitics is an incremental route with the
+  standard repair commands. With decap in place, the earlier repair command's
+  refill could not close gaps of one to three sites and undid its own round.
+
+Corrections to release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.1's flat timing read lane 0's sum +0.320 ns and the worst hold
+  inside a slice +0.078 ns, against +0.879 and +0.092 ns in the slice's
+  sign-off. The difference was not the slice's clock port, as the release 1.1
+  record said. Flat timing read the kit's Liberty revision 0.1.4 where
+  sign-off reads the stock flow's 0.1.3 (0.451 ns), and the router's
+  parasitics where sign-off extracts its own (0.108 ns). On sign-off's
+  Liberty and parasitics the same build reads +0.879 and +0.092 ns flat, so
+  release 1.1's slices met flat timing with the margins of their own
+  sign-off. The run record Slice timing alone and in the top gives the
+  reports.
+* The top's own flow of release 1.1 repaired against the kit's Liberty
+  revision. Its sign-off, on the stock flow's revision, passed.
+
+Open in 1.2
+~~~~~~~~~~~
+
+Nothing is listed as pending, and nothing is open at the release bars. These
+items stand outside what the sign-off command judges:
+
+* The decap capacitance is an estimate from the cells' gate area and the
+  kit's oxide thickness. Neither level reaches the amount that holds one
+  cycle's charge within 10% droop (3.07 against 3.4 nF a slice, 1.31 against
+  1.4 nF at the top), and the switch's in-rush figure counts only the decap.
+* No metal-only change has been carried out, so its steps are untried.
+* The kit's extra DRC rules at the top, and the density rules and metal fill
+  at both levels, were not run. They are left to the chip.
+* The mutants that survive the locked bench are those of release 1.1, each
+  planted by ``make mutant-tests`` against the bench meant for it, and the
+  readout's ``res_data`` loaded between beats is shown by none.
+* Two crossings are taken by the sign-off command on their written reasons
+  alone: ``hresetn`` and the scan inputs.
+* The hand-off SDC's output delays are numbers, so the chip gets no credit for
+  the clock path that a port register shares with the reference register, and
+  they need a propagated clock.
+* The drop at 1.25 times the power is scaled from the measured drop, which is
+  linear in current, and was not run at that power.
+* The placement repair marks some upper nets of the kept reset tree as open
+  to crosstalk. The repair on extracted parasitics marks none, and no noise
+  analysis was run.
+* The gate-level power-cycle run takes one fall of ``pwr_good`` in a stalled
+  readout. Falls on a row boundary or on the last beat are covered by the RTL
+  bench only.
+
 Release 1.1
 -----------
 

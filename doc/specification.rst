@@ -655,7 +655,7 @@ the fast corner (fast_1p32V_m40C), where gate leakage is highest.
      - 1.4 nF
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
      - 63,303 and 1,448
-     - 25,897 and 2,656
+     - 25,865 and 2,693
    * - Decap area
      - 0.815 mm2
      - 0.348 mm2

@@ -250,6 +250,46 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - not run
      - 
      - slice/reset_tree.rst (recovery +2.485)
+   * - top
+     - flat timing on sign-off's Liberty and the DEF's parasitics, release 1.1 layouts
+     - flat timing, every mode and corner
+     - +0.879
+     - 0
+     - +0.092
+     - 
+     - 
+     - 
+     - timing_context.rst (release 1.1 flat: +0.320, +0.078)
+   * - both
+     - decap, spares and reset tree merged, working build
+     - slice sign-off FAIL on record only; slice ECO with movable decap in the bank bands -0.826 before the fix
+     - +1.324, +1.217
+     - 0
+     - +0.089, +0.126
+     - 0
+     - 0
+     - 53.93% slice utilization
+     - decap.rst (fixed decap, free bank bands); top placed against stale slice views
+   * - both
+     - clean checkout of 4c9cd41, make signoff with --record
+     - slice SIGNOFF PASS; top stopped in its sign-off, whose rebuilt check failed on 13 top views
+     - +1.324
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 53.93% slice utilization
+     - committed top views came from a working build placed against older slice views; stamps mended in 6d88f6f
+   * - both
+     - release 1.2 build: make signoff from a clean checkout of b2af837, with --record
+     - SIGNOFF PASS at both levels; release runs PASS
+     - +1.324, +1.175
+     - 0
+     - +0.089, +0.120
+     - 0
+     - 0
+     - 53.93% slice utilization
+     - release_1_2.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

@@ -129,6 +129,44 @@ The top rebuilt on the stock flow's Liberty passed sign-off's slack, electrical
 and clocks checks (setup +1.449 ns, hold +0.119 ns, against +1.276 and
 +0.116 ns in release 1.1).
 
+In the release 1.2 build (clean checkout of b2af837), with decap, spares and
+the kept reset tree, flat timing inside the slices reads within 1 ps of the
+slice's sign-off in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Slice sign-off setup
+     - Flat setup inside
+     - Slice sign-off hold
+     - Flat hold inside
+   * - func
+     - slow
+     - +1.324
+     - +1.324
+     - +0.264
+     - +0.264
+   * - func
+     - fast
+     - +6.046
+     - +6.046
+     - +0.089
+     - +0.089
+   * - shift
+     - slow
+     - +30.798
+     - +30.797
+     - +0.264
+     - +0.264
+   * - shift
+     - fast
+     - +35.520
+     - +35.520
+     - +0.089
+     - +0.089
+
 Not done
 --------
 
