@@ -12,6 +12,7 @@ extract_def = openroad -no_splash -no_init -threads $(THREADS) -exit flow/common
 
 all: slice-grt top-grt
 
+include flow/common/views.mk
 include tools/tools.mk
 include flow/slice/slice.mk
 include flow/slice/reset.mk
@@ -24,6 +25,7 @@ include tb/bench.mk
 include tests/netlist/netlist.mk
 include tests/netlist/spares.mk
 include flow/handoff.mk
+include flow/library_only.mk
 
 # reference model against the direct inverse
 model-check:
@@ -35,7 +37,7 @@ decap-cells:
 	python3 flow/common/decap_cells.py flow/common/decap_cells.tcl
 
 # unit runs of the slice and of the top's units, and the sign-off's survivors planted as mutants
-unit: model-check slice-tests top-tests mutant-tests
+unit: model-check check-liberty-negative slice-tests top-tests mutant-tests
 	$(MAKE) -f tb/bench.mk bist-fault
 
 # sign-off groups that need only the sources, each level in its own folder

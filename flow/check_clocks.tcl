@@ -6,8 +6,9 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
+source flow/common/liberty.tcl
 foreach lib $::env(CHECK_LIBS) {
-    read_liberty $lib
+    read_view_liberty $lib
 }
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1

@@ -100,8 +100,9 @@ proc finish {} {
     exit [expr {$failed ? 1 : 0}]
 }
 
+source flow/common/liberty.tcl
 foreach lib $::env(CHECK_LIBS) {
-    read_liberty $lib
+    read_view_liberty $lib
 }
 
 # the block alone from its timing view, with its own port names

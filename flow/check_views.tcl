@@ -11,8 +11,9 @@ set_thread_count $::env(CHECK_THREADS)
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }
+source flow/common/liberty.tcl
 foreach lib $::env(CHECK_LIBS) {
-    read_liberty $lib
+    read_view_liberty $lib
 }
 
 # period of clk from the hand-off's functional constraints

@@ -5,11 +5,12 @@ set mode $::env(FLAT_MODE)
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
-# the libraries that sign-off reads, not the kit's later revision
-set libraries [list $::env(TOP_LIB_DIR)/sg13g2_stdcell_$cell_corner.lib \
-    $::env(TOP_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib]
+# the view set's libraries, which sign-off's corners name too
+source flow/common/liberty.tcl
+set libraries [list $::env(VIEW_CELL_LIB_DIR)/sg13g2_stdcell_$cell_corner.lib \
+    $::env(VIEW_SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib]
 foreach library $libraries {
-    read_liberty $library
+    read_view_liberty $library
 }
 set_thread_count $::env(FLAT_THREADS)
 

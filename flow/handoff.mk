@@ -113,7 +113,7 @@ $(HANDOFF_WORK)/taps.toml: $(handoff_top)/power_sources.toml signoff/hdm_top.pow
 	    || { echo "handoff: the taps of $< are not those of signoff/hdm_top.power.toml"; exit 1; }
 	cp $< $@
 
-handoff_view_libs = $(TOP_LIB_DIR)/sg13g2_stdcell_$(1).lib $(handoff_slice_views)/hdm_slice_$(1).lib
+handoff_view_libs = $(call cell_lib,$(1)) $(handoff_slice_views)/hdm_slice_$(1).lib
 
 # The constraints are written out as standard SDC, each mode at each corner,
 # with the clock arrival at the registers that at_mean_arrival stands for
@@ -138,7 +138,7 @@ $(foreach corner,$(handoff_corners),\
         constraints/hdm_top_$(mode).sdc constraints/hdm_top_common.sdc)))\
     $(foreach mode,$(handoff_slice_modes),$(eval $(call handoff_sdc,hdm_slice,$(mode),$(corner),$(handoff_slice)/6_final.odb,\
         $(call handoff_spef,$(handoff_slice),$(corner),$(HANDOFF_SLICE_SPEF)),\
-        $(foreach lef,sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_1024x64_c2_bm_bist,$(slice_platform)/lef/$(lef).lef),\
+        $(VIEW_TECH_LEF) $(VIEW_CELL_LEF) $(VIEW_SRAM_LEF),\
         $(call slice_view_libs,$(corner)),constraints/hdm_slice_$(mode).sdc))))
 
 $(HANDOFF_WORK)/hdm_top.lef $(foreach corner,$(handoff_corners),$(HANDOFF_WORK)/hdm_top_$(corner).lib) &: \
@@ -192,9 +192,8 @@ mkdir -p $(3) && \
 	    CHECK_LIBS="$(TOP_CELL_LIB_SLOW) $(2)" \
 	    $(call layout,$(3)/views.log,flow/check_views.tcl) && \
 	( $(check_views_env) CHECK_OUT=$(3) CHECK_STEP=flat \
-	    CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
-	    CHECK_LIBS="$(TOP_CELL_LIB_SLOW) \
-	    $(TOP_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	    CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(VIEW_SRAM_LEF)" \
+	    CHECK_LIBS="$(TOP_CELL_LIB_SLOW) $(call sram_lib,slow_1p08V_125C)" \
 	    CHECK_TOP_NETLIST=$(HANDOFF)/netlist/hdm_top.v CHECK_SLICE_NETLIST=$(HANDOFF)/netlist/hdm_slice.v \
 	    CHECK_TOP_SPEF=$(HANDOFF)/spef/hdm_top_$(CHECK_VIEWS_CORNER).spef \
 	    CHECK_SLICE_SPEF=$(HANDOFF)/spef/hdm_slice_$(CHECK_VIEWS_CORNER).spef \
@@ -243,9 +242,8 @@ check-views-negative: $(handoff_views)/hdm_top.lef $(handoff_views)/hdm_top_$(CH
 # and the top's ports timed in func against sign-off's own reading.
 check_sdc_env = env CHECK_THREADS=$(THREADS) CHECK_TOLERANCE=$(CHECK_VIEWS_TOLERANCE) \
     CHECK_INPUT='$(word 1,$(CHECK_VIEWS_PORTS))' CHECK_OUTPUT='$(word 2,$(CHECK_VIEWS_PORTS))'
-check_sdc_cells = $(TOP_LIB_DIR)/sg13g2_stdcell_$(1).lib
-check_sdc_flat_libs = $(call check_sdc_cells,$(1)) \
-    $(TOP_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(subst m40C,m55C,$(1)).lib
+check_sdc_cells = $(call cell_lib,$(1))
+check_sdc_flat_libs = $(call cell_lib,$(1)) $(call sram_lib,$(1))
 
 # $(call check_sdc_run,session,folder,corner,settings)
 check_sdc_run = ( $(check_sdc_env) CHECK_OUT=$(2)/$(3) $(4) \

@@ -6,8 +6,9 @@ source flow/sdc_commands.tcl
 foreach lef $::env(SDC_LEFS) {
     read_lef $lef
 }
+source flow/common/liberty.tcl
 foreach lib $::env(SDC_LIBS) {
-    read_liberty $lib
+    read_view_liberty $lib
 }
 read_db $::env(SDC_DB)
 set_thread_count $::env(SDC_THREADS)

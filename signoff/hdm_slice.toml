@@ -6,6 +6,24 @@ synth = "build/hdm_slice/synth.v"
 def = "build/hdm_slice/final.def"
 gds = "build/hdm_slice/final.gds"
 
+# the slice is laid out on the kit's own LEF, as the top is
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# the kit's own release of the cell and SRAM Liberty, which every stage of the
+# layout flows reads too
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hdm_slice_func.sdc"]
@@ -39,18 +57,13 @@ to_ns = "transform_to_ns"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched by location after the first global placement"
-
-# the kit's SRAM view gives A_DOUT a capacitance limit of 6.4e-14 pF, which no
-# wire meets. Its delay tables end at 0.064 pF, the limit that was meant.
-[[timing.macro_pin]]
-name = ["g_bank*.u_sram.u_macro/A_DOUT*"]
-reason = "The SRAM view gives A_DOUT a capacitance limit of 6.4e-14 pF, below any wire, while its delay tables end at 0.064 pF. Each read pin drives one capture flop beside it, at most 7 fF in all."
 
 [[allow]]
 what = "unread_input"

@@ -1,11 +1,13 @@
+source flow/common/liberty.tcl
+
 # libraries by corner, for every stage after the netlist or database is read
 proc read_corners {} {
     define_corners slow fast
     foreach lib $::env(SLOW_LIB_FILES) {
-        read_liberty -corner slow $lib
+        read_view_liberty -corner slow $lib
     }
     foreach lib $::env(FAST_LIB_FILES) {
-        read_liberty -corner fast $lib
+        read_view_liberty -corner fast $lib
     }
 }
 

@@ -1,15 +1,16 @@
 # layout settings of hdm_slice, by stage, in the stock flow's variable names
 
-# design and kit, the stock flow's copy of IHP SG13G2 that sign-off reads too
+# design and views; the stock flow's platform gives wire RC, extraction rules and the layer map
 slice_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
 slice_config += DESIGN_NAME=hdm_slice
 slice_config += PLATFORM=ihp-sg13g2
 slice_config += PLATFORM_DIR=$(slice_platform)
-slice_config += TECH_LEF=$(slice_platform)/lef/sg13g2_tech.lef
-slice_config += SC_LEF=$(slice_platform)/lef/sg13g2_stdcell.lef
-slice_config += ADDITIONAL_LEFS=$(slice_platform)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-slice_config += SLOW_LIB_FILES="$(slice_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(slice_platform)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
-slice_config += FAST_LIB_FILES="$(slice_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(slice_platform)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib"
+slice_config += VIEW_SET=$(VIEW_SET) VIEW_DIGEST=$(VIEW_DIGEST)
+slice_config += TECH_LEF=$(VIEW_TECH_LEF)
+slice_config += SC_LEF=$(VIEW_CELL_LEF)
+slice_config += ADDITIONAL_LEFS=$(VIEW_SRAM_LEF)
+slice_config += SLOW_LIB_FILES="$(call cell_lib,slow_1p08V_125C) $(call sram_lib,slow_1p08V_125C)"
+slice_config += FAST_LIB_FILES="$(call cell_lib,fast_1p32V_m40C) $(call sram_lib,fast_1p32V_m40C)"
 slice_config += SDC_FILE=constraints/hdm_slice_func.sdc
 slice_config += PLACE_SITE=CoreSite
 slice_config += DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1"

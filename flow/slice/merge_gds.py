@@ -6,11 +6,10 @@ import klayout.db as db
 platform = os.environ["PLATFORM_DIR"]
 def_file, gds_file = sys.argv[1:3]
 lefs = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()
-cell_gds = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
-cell_gds += [os.path.join(platform, "gds", os.path.basename(lef)[:-4] + ".gds") for lef in os.environ["ADDITIONAL_LEFS"].split()]
+cell_gds = [os.environ["VIEW_CELL_GDS"], os.environ["VIEW_SRAM_GDS"]]
 
 # wires, vias and pins from the DEF by the kit's stream map, the cells and
-# SRAMs from the kit's own layouts. Paths are absolute, so nothing depends on
+# SRAMs from the view set's layouts. Paths are absolute, so nothing depends on
 # the folder the DEF was written in.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config

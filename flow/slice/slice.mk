@@ -101,9 +101,10 @@ $(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl fl
 $(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.v $(slice_spefs) &: $(SLICE_PD_DIR)/final.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/6_final.log,flow/slice/final.tcl)
 	env EXTRACT_DEF=$(SLICE_PD_DIR)/final.def EXTRACT_PREFIX=$(SLICE_PD_DIR)/final \
-	    EXTRACT_LEFS="$(addprefix $(slice_platform)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)" \
+	    EXTRACT_LEFS="$(VIEW_TECH_LEF) $(VIEW_CELL_LEF) $(VIEW_SRAM_LEF)" \
 	    EXTRACT_RULES=$(slice_platform)/rcx_patterns.rules $(call extract_def,$(SLICE_PD_DIR)/6_extract.log)
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/6_report.log,flow/slice/final_report.tcl)
+	$(check_liberty) --sources
 
 $(SLICE_PD_DIR)/final.gds: $(SLICE_PD_DIR)/final.def flow/slice/merge_gds.py
 	$(slice_env) python3 flow/slice/merge_gds.py $< $@.tmp > $(SLICE_PD_DIR)/final_gds.log 2>&1 \
@@ -114,8 +115,7 @@ $(SLICE_PD_DIR)/final.gds: $(SLICE_PD_DIR)/final.def flow/slice/merge_gds.py
 # abstract views for the top, one session a corner
 slice_view_dir = $(SLICE_PD_DIR)/views
 slice_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-slice_view_libs = $(slice_platform)/lib/sg13g2_stdcell_$(1).lib \
-    $(slice_platform)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(subst m40C,m55C,$(1)).lib
+slice_view_libs = $(call cell_lib,$(1)) $(call sram_lib,$(1))
 
 $(slice_view_dir)/hdm_slice_views.sdc: constraints/hdm_slice_func.sdc
 	mkdir -p $(@D)
@@ -167,8 +167,8 @@ $(SLICE_PD_DIR)/%.png: $(SLICE_PD_DIR)/%.def flow/common/picture.tcl
 
 # decap cells of the final layout: counts, capacitance, leakage and supplies
 slice-check-decap: $(SLICE_PD_DIR)/final.def flow/check_decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
-	$(slice_env) CHECK_DEF=$< CHECK_TECH_LEF=$(slice_platform)/lef/sg13g2_tech.lef \
-	    CHECK_LEFS="$(slice_platform)/lef/sg13g2_stdcell.lef $(slice_platform)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+	$(slice_env) CHECK_DEF=$< CHECK_TECH_LEF=$(VIEW_TECH_LEF) \
+	    CHECK_LEFS="$(VIEW_CELL_LEF) $(VIEW_SRAM_LEF)" \
 	    CHECK_POWER=VDD_SW CHECK_CORNER=typ_1p20V_25C CHECK_MIN_DECAP=1 \
 	    openroad -no_splash -exit flow/check_decap.tcl > $(SLICE_PD_DIR)/reports/check_decap.rpt 2>&1; status=$$?; \
 	    grep "^decap\|^PASS\|^FAIL" $(SLICE_PD_DIR)/reports/check_decap.rpt; exit $$status

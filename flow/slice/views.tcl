@@ -8,8 +8,9 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
+source flow/common/liberty.tcl
 foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
+    read_view_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 

@@ -1,14 +1,14 @@
 # interim abstract of hdm_slice from its placed or clocked database, one corner
 # a session, until the slice flow writes its own
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/common/liberty.tcl
 set corner $::env(TOP_ABSTRACT_CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_lef $::env(TOP_TECH_LEF)
 read_lef $::env(TOP_CELL_LEF)
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-read_liberty $::env(TOP_LIB_DIR)/sg13g2_stdcell_$cell_corner.lib
-read_liberty $::env(TOP_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib
+read_lef $::env(VIEW_SRAM_LEF)
+read_view_liberty $::env(VIEW_CELL_LIB_DIR)/sg13g2_stdcell_$cell_corner.lib
+read_view_liberty $::env(VIEW_SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib
 read_db $::env(TOP_ABSTRACT_DB)
 # a database with its clock tree gives the slice's own clock latency to the view
 if {[string match *cts* [file tail $::env(TOP_ABSTRACT_DB)]]} {

@@ -1,15 +1,9 @@
-# kit and views
-KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export TOP_TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export TOP_CELL_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# views of the view set, and wire RC from the stock flow's platform
+export TOP_TECH_LEF = $(VIEW_TECH_LEF)
+export TOP_CELL_LEF = $(VIEW_CELL_LEF)
 export TOP_RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
-# Timing libraries are the stock flow's copy, which the slice flow and sign-off
-# read. The kit's own copy is a later revision with other delays, and flat
-# timing on it read 0.45 ns less setup slack inside the slices.
-export TOP_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-export TOP_CELL_LIB_SLOW = $(TOP_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
-export TOP_CELL_LIB_FAST = $(TOP_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TOP_CELL_LIB_SLOW = $(call cell_lib,slow_1p08V_125C)
+export TOP_CELL_LIB_FAST = $(call cell_lib,fast_1p32V_m40C)
 
 # slice views, from the slice's own flow. They are set, not defaulted, so that
 # a make called from make signoff, whose parent found no views yet and

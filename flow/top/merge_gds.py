@@ -7,7 +7,6 @@ import sys
 
 import pya
 
-kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 # KLayout finds relative LEF and GDS paths from the DEF's folder, so all are made absolute
 slice_gds = os.path.abspath(os.environ["TOP_SLICE_GDS"])
@@ -23,10 +22,7 @@ config.map_file = os.path.join(platform, "sg13g2.map")
 config.lef_files = [os.path.abspath(os.environ[name]) for name in ("TOP_TECH_LEF", "TOP_CELL_LEF", "TOP_SLICE_LEF")]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 0
-layout_files = [
-    os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
-    os.path.join(kit, "sg13g2_sram", "gds", "RM_IHPSG13_1P_1024x64_c2_bm_bist.gds"),
-]
+layout_files = [os.environ["VIEW_CELL_GDS"], os.environ["VIEW_SRAM_GDS"]]
 if os.path.exists(slice_gds):
     layout_files.append(slice_gds)
 config.macro_layout_files = layout_files

@@ -1,4 +1,5 @@
 # views of every corner, for the stages from the clock tree on
+source flow/common/liberty.tcl
 read_lef $::env(TOP_TECH_LEF)
 read_lef $::env(TOP_CELL_LEF)
 read_lef $::env(TOP_SLICE_LEF)
@@ -6,8 +7,8 @@ set corner_libraries {}
 foreach corner {slow fast} {
     set cells $::env(TOP_CELL_LIB_[string toupper $corner])
     set slice $::env(TOP_SLICE_LIB_[string toupper $corner])
-    read_liberty $cells
-    read_liberty $slice
+    read_view_liberty $cells
+    read_view_liberty $slice
     dict set corner_libraries $corner [list $cells $slice]
 }
 set_thread_count $::env(TOP_THREADS)

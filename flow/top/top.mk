@@ -18,7 +18,7 @@ top_pd_env = env TOP_OUT=$(TOP_PD_DIR) TOP_NETLIST=$(TOP_PD_DIR)/synth.v TOP_SDC
     TOP_THREADS=$(THREADS) \
     PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 top_pd_stamp = mkdir -p $(@D) && \
-    { echo $^; cat $(filter-out FORCE,$^); } | sha256sum > $@.tmp && \
+    { echo $(VIEW_DIGEST) $^; cat $(filter-out FORCE,$^); } | sha256sum > $@.tmp && \
     { cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@; }
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-check \
@@ -158,6 +158,7 @@ top-flat:
 	    grep -h "^flat:\|^\[ERROR" $$log; \
 	done; done; \
 	test $$failed = 0 && echo "flat timing: every mode and corner met" || { echo "flat timing: FAILED"; exit 1; }
+	$(check_liberty) --sources
 
 # the top's whole sign-off, run after the slice's own on the same GDS and RTL
 top-signoff: $(TOP_PD_DIR)/final.gds top-power-sources

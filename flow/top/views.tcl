@@ -5,8 +5,9 @@ set views $::env(VIEW_DIR)
 read_lef $::env(TOP_TECH_LEF)
 read_lef $::env(TOP_CELL_LEF)
 read_lef $::env(TOP_SLICE_LEF)
+source flow/common/liberty.tcl
 foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
+    read_view_liberty $lib
 }
 read_db $::env(TOP_OUT)/final.odb
 set_thread_count $::env(TOP_THREADS)

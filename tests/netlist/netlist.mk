@@ -2,8 +2,7 @@ include tools/netcheck.mk
 
 NETCHECK := build/netcheck
 NETCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-NETCHECK_LIBERTY := --liberty $(NETCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    --liberty $(NETCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+NETCHECK_LIBERTY := --liberty $(call cell_lib,typ_1p20V_25C) --liberty $(call sram_lib,typ_1p20V_25C)
 NETCHECK_CELLS := $(NETCHECK)/sg13g2_stdcell_sim.v $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 NETCHECK_SRAM := $(NETCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 NETCHECK_SRAM_CORE := $(NETCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
