@@ -2,17 +2,13 @@
 set top $env(SYNTH_TOP)
 set out $env(SYNTH_OUT)
 set stages $env(SYNTH_STAGES)
-set platform $env(PLATFORM_DIR)
 set_thread_count $env(SYNTH_THREADS)
 
 # libraries, slow corner, macros last
-read_lef -tech $platform/lef/sg13g2_tech.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $env(SYNTH_MACROS) {
-    read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
-}
-foreach lib $env(SYNTH_EXTRA_LIBS) {
-    read_liberty $lib
+source flow/common/liberty.tcl
+read_lef -tech $env(VIEW_TECH_LEF)
+foreach lib [concat $env(SYNTH_LIBS) $env(SYNTH_EXTRA_LIBS)] {
+    read_view_liberty $lib
 }
 
 # scan flops come in after the floorplan, and clock gates only as instantiated

@@ -2,20 +2,17 @@
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_LIB = $(PLATFORM_DIR)/lib
-CELL_LIB = $(PLATFORM_DIR)/lib
 
 # $(call synthesize,top,files,black boxes,extra Liberty,sdc,folder,resets)
 define synthesize
 	mkdir -p $(6)
 	env SYNTH_TOP=$(1) SYNTH_RESETS="$(7)" SYNTH_FILES="$(2)" SYNTH_BLACKBOXES="$(3)" SYNTH_EXTRA_LIBS="$(4)" SYNTH_SDC=$(5) \
 	    SYNTH_OUT=$(6)/synth.v.tmp SYNTH_STAGES=$(6)/synth_stages SYNTH_THREADS=$(THREADS) \
-	    SYNTH_MACROS=RM_IHPSG13_1P_1024x64_c2_bm_bist PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SYNTH_LIBS="$(call cell_lib,slow_1p08V_125C) $(call sram_lib,slow_1p08V_125C)" \
 	    gatesyn --run-record $(6)/synth.record.json tools/synth.tcl > $(6)/synth.log 2>&1 \
 	    || { tail -30 $(6)/synth.log; exit 1; }
-	gatesyn counts --lib $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $(foreach lib,$(4),--lib $(lib)) \
+	gatesyn counts --lib $(call cell_lib,slow_1p08V_125C) \
+	    --lib $(call sram_lib,slow_1p08V_125C) $(foreach lib,$(4),--lib $(lib)) \
 	    --top $(1) -o $(6)/cells.rpt $(6)/synth.v.tmp > /dev/null 2>&1
 	awk '/ cells$$/ && !n {n = $$1; a = $$2} /RM_IHPSG13|hdm_slice$$/ {m += $$1; ma += $$2} \
 	    END {printf "$(1): %d cells (%d macros), cell area %.0f um2, macro area %.0f um2\n", n, m, a - ma, ma}' \
@@ -35,8 +32,8 @@ constraints_matched = ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1)
 # runs in the real folder with its inputs one level down.
 define prove_equal
 	rm -rf $(4) && mkdir -p $(4)/in
-	gatesyn ref --top $(1) --lib $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	gatesyn ref --top $(1) --lib $(call cell_lib,slow_1p08V_125C) \
+	    --lib $(call sram_lib,slow_1p08V_125C) \
 	    $(foreach port,$(5),--remove-port $(port)) --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(2) \
 	    > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
 	python3 tools/drop_ports.py $(3) $(4)/in/net.v $(5)
@@ -47,7 +44,7 @@ define prove_equal
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" \
 	    "verilog_design2_top: '$(1)'" \
-	    "liberty_files: ['$(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib', '$(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib']" \
+	    "liberty_files: ['$(call cell_lib,slow_1p08V_125C)', '$(call sram_lib,slow_1p08V_125C)']" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
