@@ -741,7 +741,7 @@ TECH_NOTES = {
         "routes no signal above Metal5 and draws its supply pins as TopMetal1 straps at a pitch of its "
         "own, so it is not affected. The top routes signals on TopMetal1, and its tracks are laid at "
         "2.28 um by the common tracks script, not taken from the LEF. Two neighbouring 2.28 um tracks "
-        "cannot both carry a 1.64 um wire, so the router can use at most 2.28 / 3.28 = 70% of them in "
+        "cannot both carry a 1.64 um wire, so the router can use at most every other one in "
         "either view set, and only a track grid taken from the new pitch would move the top's "
         "TopMetal1 wires.",
     ("LAYER TopMetal2", "SPACINGTABLE"):
@@ -750,15 +750,16 @@ TECH_NOTES = {
         "10 um straps 20 um apart, so it meets the new rule.",
     ("VIARULE viagen56 renamed viaTop1Array", None):
         "The Metal5 to TopMetal1 generate rule is renamed viaTop1Array and asks 0.10 um of Metal5 "
-        "around a cut where it asked none, and 0.42 um of TopMetal1 where it asked 0.61 um. In the "
-        "slice's grid a 3.0 um Metal5 strap crossing an 8.0 um TopMetal1 strap takes 4 by 8 cuts "
-        "(0.42 um cuts at 0.84 um) under the old rule and 3 by 9 under the new one, about 16% fewer. "
-        "The top's Metal1 to TopMetal1 stacks pass through the same rule.",
+        "around a cut where it asked none, and 0.42 um of TopMetal1 where it asked 0.61 um. These are "
+        "the TopVia1 layer's own enclosures in both files, which the grid generator already obeyed. "
+        "The release 1.2 slice's DEF holds viagen56 arrays of 3 by 9 cuts where a 3.0 um Metal5 strap "
+        "crosses an 8.0 um TopMetal1 strap, with 0.10 um of Metal5 and 0.42 um of TopMetal1 beyond the "
+        "cuts, which the new rule allows as they are. The top's DEF already holds viaTop1Array arrays.",
     ("VIARULE viagen67 renamed viaTop2Array", None):
         "The TopMetal1 to TopMetal2 generate rule is renamed viaTop2Array and asks 0.50 um of TopMetal2 "
-        "around a cut where it asked 0.55 um. At the top's crossings (2.2 um TopMetal1 under 10 um "
-        "TopMetal2, and the slices' 8.0 um straps under them) the cut count stays 1 by 5 and 4 by 5 "
-        "(0.9 um cuts at 1.96 um). The slice has no TopMetal2.",
+        "around a cut where it asked 0.55 um. The slice has no TopMetal2. The release 1.2 top's DEF "
+        "already holds viaTop2Array arrays of 5 by 1 cuts (2.2 um TopMetal1 under 10 um TopMetal2) and "
+        "5 by 4 (the slices' 8.0 um straps under them).",
 }
 
 
@@ -890,6 +891,9 @@ def write_record(out, results, paths_file):
             lines.append("")
             unexplained = [section for section, _, items in differences
                            if not any(tech_note(section, text) for _, text in items or [("", section)])]
+            if name == "tech_lef":
+                lines += ["Note that the top's layout flow reads the kit's technology and cell LEF in "
+                          "release 1.2 already, so these rules changed only the slice's view set.", ""]
             for note in notes:
                 lines += [note, ""]
             if unexplained and name == "tech_lef":
