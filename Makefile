@@ -26,6 +26,7 @@ include tests/netlist/netlist.mk
 include tests/netlist/spares.mk
 include flow/handoff.mk
 include flow/library_only.mk
+include flow/views.mk
 
 # reference model against the direct inverse
 model-check:
