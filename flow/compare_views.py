@@ -289,6 +289,7 @@ def compare_cell_library(old_path, new_path):
     changed = {name: set() for name in CATEGORIES}
     other_kinds = {}
     capacitance = []
+    ranges = {"upper": [], "lower": []}
     for name in sorted(set(old_cells) & set(new_cells)):
         old_flat, new_flat = flatten(old_cells[name]), flatten(new_cells[name])
         for key in set(old_flat) | set(new_flat):
@@ -304,6 +305,11 @@ def compare_cell_library(old_path, new_path):
                 elif kind == "capacitance" and key.endswith("/capacitance"):
                     before, after = float(old_flat[key]), float(new_flat[key])
                     capacitance.append((after / before - 1.0, name))
+                elif kind == "capacitance" and key.endswith("_capacitance_range") and key in old_flat and key in new_flat:
+                    before, after = numbers(old_flat[key]), numbers(new_flat[key])
+                    if before and after and min(before) > 0:
+                        ranges["lower"].append((min(after) / min(before) - 1.0, name))
+                        ranges["upper"].append((max(after) / max(before) - 1.0, name))
 
     # delay at the middle of each table, every arc of every cell
     ratios = []
@@ -331,6 +337,7 @@ def compare_cell_library(old_path, new_path):
         "ratios": ratios,
         "entries": entries,
         "capacitance": capacitance,
+        "ranges": ranges,
         "other_kinds": other_kinds,
         "cells": len(old_cells),
         "libraries": (old_cells, new_cells),
@@ -813,6 +820,17 @@ def write_record(out, results, paths_file):
                        f"{median_of(result['ratios'])}, {largest_of(result['ratios'])}",
                        largest_of(result["entries"]), largest_of(result["capacitance"])])
     lines += list_table(header, rows)
+    lines.append(
+        "The kit's file gives most input pins a rise and fall capacitance range around the nominal "
+        "value, where the stock copy's range is the nominal value alone. The timer loads a net with "
+        "the upper bound in setup analysis and the lower bound in hold analysis, so both get more "
+        "pessimistic although no delay table moved. Change of the bounds, median and largest:")
+    lines.append("")
+    lines += list_table(["Corner", "Upper bound", "Lower bound"],
+                        [[corner, f"{median_of(cell_libs[corner]['ranges']['upper'])}, "
+                                  f"{largest_of(cell_libs[corner]['ranges']['upper'])}",
+                          f"{median_of(cell_libs[corner]['ranges']['lower'])}, "
+                          f"{largest_of(cell_libs[corner]['ranges']['lower'])}"] for corner in CELL_CORNERS])
     kinds = {}
     for corner in CELL_CORNERS:
         for kind, names in cell_libs[corner]["other_kinds"].items():
