@@ -53,7 +53,7 @@ failed, as it must on a release 1.2 layout::
     FAIL recorded path
 
 Note that in the stand-alone ``sta`` every register path agreed, but the 45
-output and 33 input port paths and the 1,818 recovery checks came out 1.9 ps
+output and 33 input port paths and the 1,818 recovery checks came out up to 1.9 ps
 high. The SDC's port budgets refer to the register nearest the mean clock
 arrival, and without the views loaded the SRAM clock pins are counted into
 that mean. ``time_slice.tcl`` reads the kit's LEF views when it runs in
