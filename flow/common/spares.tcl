@@ -2,7 +2,9 @@
 
 # cell, master, then the inputs on the low and on the high tie. Each tie
 # drives eight inputs, the kit's fanout limit. The flop is a plain one, so that
-# no scan step takes it, and its clock and reset are held low.
+# no scan step takes it, and its clock and reset are held low. The diodes stay
+# unconnected: a metal-only change ties one to a net that breaks the antenna
+# rule, because antenna repair would add cells to the base layers.
 set ::spare_cells {
     inv_0 sg13g2_inv_1 {A} {}
     inv_1 sg13g2_inv_1 {} {A}
@@ -12,6 +14,10 @@ set ::spare_cells {
     mux sg13g2_mux2_1 {A0 A1 S} {}
     buf sg13g2_buf_2 {A} {}
     flop sg13g2_dfrbp_1 {D CLK RESET_B} {}
+    diode_0 sg13g2_antennanp {} {}
+    diode_1 sg13g2_antennanp {} {}
+    diode_2 sg13g2_antennanp {} {}
+    diode_3 sg13g2_antennanp {} {}
 }
 
 # one group as a row of cells centred on x y, in database units

@@ -9,10 +9,11 @@ import netlist_graph as graph
 
 SPARE = re.compile(r'spare_(\d+)_(\w+)$')
 TIES = {'tielo': ('sg13g2_tielo', 'lo'), 'tiehi': ('sg13g2_tiehi', 'hi')}
+DIODE = 'sg13g2_antennanp'
 FANOUT_LIMIT = 8
 
 
-def check_level(label, design, groups_expected, used):
+def check_level(label, design, groups_expected, diodes_expected, used):
     problems = []
     groups = {}
     for name, instance in design.module.instances.items():
@@ -43,9 +44,23 @@ def check_level(label, design, groups_expected, used):
                 if not SPARE.match(load) or int(SPARE.match(load).group(1)) != group:
                     problems.append('%s drives %s/%s outside its group' % (tie.name, load, pin))
 
+        # diodes left open, so that none is on a scan chain, a clock or any other net
+        diodes = 0
+        for role, instance in sorted(cells.items()):
+            if not role.startswith('diode') and instance.master != DIODE:
+                continue
+            diodes += 1
+            if instance.master != DIODE:
+                problems.append('%s is a %s, not a %s' % (instance.name, instance.master, DIODE))
+            net = design.pin_net(instance.name, 'A')
+            if net:
+                problems.append('%s/A is on %s, not unconnected' % (instance.name, net))
+        if diodes != diodes_expected and not any(name.startswith('spare_%d_' % group) for name in used):
+            problems.append('group %d has %d diodes, expected %d' % (group, diodes, diodes_expected))
+
         flops = 0
         for role, instance in sorted(cells.items()):
-            if role in TIES:
+            if role in TIES or role.startswith('diode') or instance.master == DIODE:
                 continue
             cell = design.cells.get(instance.master)
             if cell is None:
@@ -80,6 +95,7 @@ def main():
     parser.add_argument('--slice-netlist', required=True)
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--groups', type=int, nargs=2, required=True, metavar=('TOP', 'SLICE'))
+    parser.add_argument('--diodes', type=int, required=True, help='unconnected diodes in each group')
     parser.add_argument('--used', action='append', default=[], metavar='LEVEL/INSTANCE',
                         help='a spare that a metal-only change has taken into the logic')
     arguments = parser.parse_args()
@@ -90,9 +106,10 @@ def main():
     slice_module = graph.read_verilog(arguments.slice_netlist)['hdm_slice']
     top_module = graph.read_verilog(arguments.netlist)['hdm_top']
     results = [
-        check_level('hdm_top', graph.Design(top_module, cells, {'hdm_slice': slice_module}), arguments.groups[0],
+        check_level('hdm_top', graph.Design(top_module, cells, {'hdm_slice': slice_module}),
+                    arguments.groups[0], arguments.diodes,
                     {name.split('/', 1)[1] for name in arguments.used if name.startswith('hdm_top/')}),
-        check_level('hdm_slice', graph.Design(slice_module, cells), arguments.groups[1],
+        check_level('hdm_slice', graph.Design(slice_module, cells), arguments.groups[1], arguments.diodes,
                     {name.split('/', 1)[1] for name in arguments.used if name.startswith('hdm_slice/')}),
     ]
     passed = results.count(True)
