@@ -24,6 +24,7 @@ include tb/bench.mk
 include tests/netlist/netlist.mk
 include tests/netlist/spares.mk
 include flow/handoff.mk
+include flow/eco_trial/eco.mk
 
 # reference model against the direct inverse
 model-check:

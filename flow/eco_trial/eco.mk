@@ -1,0 +1,73 @@
+# metal-only change tried on a copy of a release build: one spare buffer of each
+# level put into a net with slack to spare, routed incrementally, then judged by
+# the sign-off checks of such a change
+
+# the release build whose final databases are copied, with hdm_slice/ and hdm_top/ in it
+ECO_RELEASE ?= build
+ECO_DIR := build/eco_trial
+ECO_MIN_SLACK ?= 3.0
+ECO_MAX_LOADS ?= 4
+ECO_CHECKS = frozen,equiv,routing,antenna,drc,lvs
+eco_fill = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# $(call eco_timed,folder,step,command): the command, with its wall time added to folder/times.txt
+eco_timed = start=$$(date +%s%N); $(3); status=$$?; \
+    echo "$(2) $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(1)/times.txt; [ $$status -eq 0 ]
+
+.PHONY: eco-trial-configs eco-trial-slice eco-trial-slice-signoff eco-trial-top eco-trial-top-signoff
+
+eco-trial-configs:
+	python3 flow/eco_trial/signoff_config.py signoff/hdm_slice.toml --level hdm_slice \
+	    --frozen-layers TopVia1 TopMetal1 -o signoff/eco_trial/hdm_slice.toml
+	python3 flow/eco_trial/signoff_config.py signoff/hdm_top.toml --level hdm_top \
+	    --frozen-layers TopVia2 TopMetal2 -o signoff/eco_trial/hdm_top.toml
+
+# slice
+eco_slice = $(ECO_DIR)/hdm_slice
+eco_slice_release = $(ECO_DIR)/release/hdm_slice
+
+eco-trial-slice: flow/eco_trial/eco.tcl flow/eco_trial/slice.tcl flow/eco_trial/compare_gds.py
+	rm -rf $(eco_slice) $(eco_slice_release) && mkdir -p $(eco_slice) $(eco_slice_release)
+	cp -r $(addprefix $(ECO_RELEASE)/hdm_slice/,6_final.odb final.def final.gds final.v synth.v \
+	    final_slow.spef final_fast.spef views) $(eco_slice_release)/
+	$(call eco_timed,$(eco_slice),laypnr,$(slice_env) ECO_START=$(eco_slice_release) ECO_OUT=$(eco_slice) \
+	    ECO_MIN_SLACK=$(ECO_MIN_SLACK) ECO_MAX_LOADS=$(ECO_MAX_LOADS) \
+	    $(call layout,$(eco_slice)/eco.log,flow/eco_trial/slice.tcl))
+	grep '^eco' $(eco_slice)/eco.log
+	$(call eco_timed,$(eco_slice),gds,$(slice_env) python3 flow/slice/merge_gds.py $(eco_slice)/final.def $(eco_slice)/final.gds \
+	    > $(eco_slice)/final_gds.log 2>&1 || { cat $(eco_slice)/final_gds.log; exit 1; })
+	$(call eco_timed,$(eco_slice),compare,python3 flow/eco_trial/compare_gds.py $(eco_slice_release)/final.gds $(eco_slice)/final.gds \
+	    $(eco_slice)/xor.gds $(THREADS) > $(eco_slice)/layers.rpt)
+	cat $(eco_slice)/layers.rpt
+
+eco-trial-slice-signoff:
+	$(call eco_timed,$(eco_slice),signoff,signoff run signoff/eco_trial/hdm_slice.toml --only $(ECO_CHECKS) -j $(THREADS) \
+	    --out $(ECO_DIR)/so_slice > $(eco_slice)/signoff.log 2>&1); status=$$?; tail -20 $(eco_slice)/signoff.log; exit $$status
+
+# top, on the release's slice views and GDS
+eco_top = $(ECO_DIR)/hdm_top
+eco_top_release = $(ECO_DIR)/release/hdm_top
+eco_top_env = $(top_pd_env) TOP_OUT=$(eco_top_release) TOP_SLICE_LEF=$(eco_slice_release)/views/hdm_slice.lef \
+    TOP_SLICE_LIB_SLOW=$(eco_slice_release)/views/hdm_slice_slow_1p08V_125C.lib \
+    TOP_SLICE_LIB_FAST=$(eco_slice_release)/views/hdm_slice_fast_1p32V_m40C.lib \
+    TOP_SLICE_GDS=$(eco_slice_release)/final.gds
+
+eco-trial-top: flow/eco_trial/eco.tcl flow/eco_trial/top.tcl flow/eco_trial/compare_gds.py
+	test -f $(eco_slice_release)/views/hdm_slice.lef || { echo "eco-trial-top: run eco-trial-slice first"; exit 1; }
+	rm -rf $(eco_top) $(eco_top_release) && mkdir -p $(eco_top) $(eco_top_release)
+	cp $(addprefix $(ECO_RELEASE)/hdm_top/,final.odb final.def final.gds final.v synth.v \
+	    final_slow.spef final_fast.spef) $(eco_top_release)/
+	$(call eco_timed,$(eco_top),laypnr,$(eco_top_env) ECO_OUT=$(eco_top) \
+	    ECO_MIN_SLACK=$(ECO_MIN_SLACK) ECO_MAX_LOADS=$(ECO_MAX_LOADS) ECO_FILL="$(eco_fill)" \
+	    $(call layout,$(eco_top)/eco.log,flow/eco_trial/top.tcl))
+	grep '^eco' $(eco_top)/eco.log
+	$(call eco_timed,$(eco_top),gds,$(eco_top_env) klayout -b -r flow/top/merge_gds.py \
+	    -rd def_file=$(eco_top)/final.def -rd out=$(eco_top)/final.gds > $(eco_top)/merge_gds.log 2>&1 \
+	    || { tail -20 $(eco_top)/merge_gds.log; exit 1; })
+	$(call eco_timed,$(eco_top),compare,python3 flow/eco_trial/compare_gds.py $(eco_top_release)/final.gds $(eco_top)/final.gds \
+	    $(eco_top)/xor.gds $(THREADS) > $(eco_top)/layers.rpt)
+	cat $(eco_top)/layers.rpt
+
+eco-trial-top-signoff:
+	$(call eco_timed,$(eco_top),signoff,signoff run signoff/eco_trial/hdm_top.toml --only $(ECO_CHECKS) -j $(THREADS) \
+	    --out $(ECO_DIR)/so_top > $(eco_top)/signoff.log 2>&1); status=$$?; tail -20 $(eco_top)/signoff.log; exit $$status
