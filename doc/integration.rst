@@ -195,7 +195,7 @@ Spare cells
 -----------
 
 Both levels carry spare gates for metal-only changes after tape-out. They are
-placed in groups of ten cells in one row, named ``spare_N_CELL`` after the
+placed in groups of fourteen cells in one row, named ``spare_N_CELL`` after the
 group's number and the cell's role. The groups are made after the first
 global placement, ahead of the repairs, and legalized with the rest of the
 logic. They are under ``dont_touch``, so no repair sizes, moves or removes
@@ -244,9 +244,16 @@ them.
      - ``sg13g2_dfrbp_1``
      - D, CLK, RESET_B
      - 
+   * - ``diode_0`` to ``diode_3``
+     - ``sg13g2_antennanp``
+     - 
+     - 
 
 Each tie cell drives eight inputs of its own group, the kit's fanout limit,
-and every spare output is left open. The flop is a plain flop held in reset
+and every spare output is left open. The four antenna diodes of a group are
+left unconnected, so that a metal-only change can tie one to a net that
+breaks the antenna rule. They came in after release 1.2, whose groups held
+the first ten cells only. The flop is a plain flop held in reset
 with its clock low. It is on no scan chain, because the chains are stitched
 before the spares are made and take scan flops alone, and it is no sink of
 the clock tree. A group with both ties also gives a change a constant of
@@ -299,29 +306,45 @@ A change is made on the final database of the level that holds the logic:
 
 #. The spares nearest the logic are picked from the tables above. A group's
    flop needs a clock, which comes from the nearest leaf net of the tree.
-#. Every instance is set ``LOCKED``. The spares to be used, and their tie
-   nets, are taken off ``dont_touch``.
+#. The spares to be used, and their tie nets, are taken off ``dont_touch``.
+   No placement command runs in the session, so every cell, fill and decap
+   included, stays where it is.
 #. Each used input is disconnected from its tie net, which cuts that net at
    the pin, and is connected to its new net. The spare's output is connected
    to its loads, which are first disconnected from their old driver.
-#. The design is routed incrementally: ``global_route -start_incremental``,
-   the wires of every touched net destroyed (tie nets included),
-   ``global_route -end_incremental``, ``detailed_route``, antenna repair, and
-   ``detailed_route`` again where the repair added diodes. Only the touched
-   nets may change.
-#. The final DEF, netlist, parasitics and GDS are written as for a release.
+#. The design is routed incrementally: ``global_route -start_incremental``
+   before the first edit, ``odb::dbWire_destroy`` on the wire of every
+   touched net (tie nets included), ``global_route -end_incremental`` and
+   ``detailed_route`` with the level's routing layers.
+#. ``check_antennas`` is run on the routed layout. Antenna repair must not
+   be run, because the diodes that it inserts are new cells in the base
+   layers. A touched net that breaks the rule is connected to a spare diode
+   of the nearest group, or its long run is moved up to a higher metal with
+   a jumper, and only that net is routed again.
+#. The final DEF, netlist, parasitics and GDS are written as for a release,
+   the GDS by the level's own merge.
 
 The changed layout is then checked as follows:
 
-* Placement equals that of the tape-out database, by the sign-off's
-  ``frozen`` check with the placement frozen, and an XOR of the frozen layers
-  of both GDS files finds nothing.
+* The sign-off's ``frozen`` check, with ``start`` the tape-out's final DEF
+  and ``keep = ["base_layers"]``, proves that the base layers are unchanged:
+  the same cells in the same places, fill included. ``ports``, ``pins``,
+  ``pin_order`` and ``outline`` are kept as well, and the layers above the
+  routing (TopVia1 and TopMetal1 in the slice, TopVia2 and TopMetal2 at the
+  top) are listed under ``layers``. An XOR of both GDS files layer by layer
+  shows which layers changed, and must find nothing on a base layer.
 * The netlist is proved equal to the changed RTL, and the whole sign-off
   runs (routing, antenna, DRC, LVS, slack, electrical, clocks).
 * The netlist checks run with the used spares named in ``SPARES_USED``, so
   the spare check holds the unused groups as before.
 * Where a spare flop was used, the clock tree is checked again at every
   corner and mode.
+
+``make eco-trial-slice`` and ``make eco-trial-top`` go through these steps on
+a copy of a release build, named by ``ECO_RELEASE``, with one spare buffer
+put into a net of ample slack, and ``make eco-trial-slice-signoff`` and
+``make eco-trial-top-signoff`` run the checks above on the result. The trial
+of release 1.2 is recorded in the metal-only change record.
 
 Obligations of the chip
 -----------------------
