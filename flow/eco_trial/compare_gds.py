@@ -12,6 +12,9 @@ NAMES = {
     (125, 0): 'TopVia1', (126, 0): 'TopMetal1', (133, 0): 'TopVia2', (134, 0): 'TopMetal2',
 }
 
+# Metal1 to TopMetal1 and their vias, whatever the datatype
+METAL = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126}
+
 
 def flat_counts(layout):
     """Shapes of each layer as drawn flat, from each cell's own shapes and its flat instance count."""
@@ -61,5 +64,10 @@ for key in sorted(set(release_counts) | set(changed_counts)):
     print('%-14s %8s %12d %12d %10d %12.3f' % (name or '-', '%d/%d' % key, release_counts.get(key, 0),
                                                   changed_counts.get(key, 0), count, area))
 print('strmxor exit %d' % run.returncode)
-changed_layers = [NAMES.get(key, '%d/%d' % key) for key in sorted(differences) if differences[key][0]]
-print('changed layers: %s' % (' '.join(changed_layers) or 'none'))
+changed = [key for key in sorted(differences) if differences[key][0]]
+base = [key for key in changed if key[0] not in METAL]
+print('changed layers: %s' % (' '.join(NAMES.get(key, '%d/%d' % key) for key in changed) or 'none'))
+if base:
+    print('FAIL base layers changed: %s' % ' '.join(NAMES.get(key, '%d/%d' % key) for key in base))
+    sys.exit(1)
+print('pass no base layer changed')
