@@ -1,6 +1,4 @@
-# metal-only change tried on a copy of a release build: one spare buffer of each
-# level put into a net with slack to spare, routed incrementally, then judged by
-# the sign-off checks of such a change
+# metal-only change trial on a copy of a release build
 
 # the release build whose final databases are copied, with hdm_slice/ and hdm_top/ in it
 ECO_RELEASE ?= build

@@ -1,6 +1,5 @@
-# metal-only change: one spare buffer between a driver and its loads, routed
-# incrementally on the final database. The level's script opens the database,
-# reads its parasitics and sets eco_out, eco_fill, eco_bottom and eco_top.
+# Sourced by the level's script, which opens the final database with its
+# parasitics and sets eco_out, eco_fill, eco_bottom and eco_top.
 
 proc lap {label} {
     set now [clock milliseconds]
