@@ -83,7 +83,7 @@ Run time
      - 244.8 s
    * - Sign-off, six checks
      - 912.9 s
-     - see below
+     - 1,015.2 s
 
 The times inside the layout session are from its log (``eco time:`` lines),
 the others from ``times.txt`` in each level's folder.
@@ -156,22 +156,22 @@ and TopMetal1 in the slice, TopVia2 and TopMetal2 at the top).
      - ``hdm_top``
    * - frozen
      - PASS, 7 of 7 (63 s)
-     - see below
+     - PASS, 7 of 7 (169 s)
    * - equiv
      - PASS, 6 of 6 (7 s)
-     - see below
+     - PASS, 6 of 6 (28 s)
    * - routing
      - PASS, 6 of 6 (559 s)
-     - see below
+     - PASS, 6 of 6 (619 s)
    * - antenna
      - PASS, 1 of 1 (17 s)
-     - see below
+     - PASS, 1 of 1 (34 s)
    * - drc
      - PASS, 3 of 3 (910 s)
-     - see below
+     - PASS, 3 of 3 (874 s)
    * - lvs
      - PASS, 10 of 10 (333 s)
-     - see below
+     - PASS, 10 of 10 (1,012 s)
 
 Lines from the slice's run (``so_slice/report.json`` and the log)::
 
@@ -184,8 +184,25 @@ Lines from the slice's run (``so_slice/report.json`` and the log)::
     PASS  drc          3 of 3 items passed, 910 s (862 KLayout rules, 0 violations)
     SIGNOFF PARTIAL hdm_slice (not signed off): 6 passed
 
+Lines from the top's run (``so_top/report.json`` and the log)::
+
+    PASS  frozen       7 of 7 items passed, 169 s
+    base_layers: 0 changes; ports, pins, pin_order, outline, layer/TopVia2, layer/TopMetal2: 0 changes
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 3
+    PASS  equiv        6 of 6 items passed, 28 s
+    3156 of 3156 registers' next states proved equal to the synthesised netlist
+    PASS  routing      6 of 6 items passed, 619 s (0 of 18427 signal nets open, 0 violations)
+    PASS  drc          3 of 3 items passed, 874 s (590 KLayout rules, 0 violations)
+    PASS  lvs          10 of 10 items passed, 1012 s (188100 instances, 18591 nets, 338 ports)
+    SIGNOFF PARTIAL hdm_top (not signed off): 6 passed
+
 The drc check of the slice ran the kit's extra rules, as the release's did,
-and did not check density. The SRAMs are black boxes to drc and lvs.
+and the top's ran without them, as allowed over 10,000 cells. Neither checked
+density. The SRAMs are black boxes to drc and lvs at both levels, and the
+slice is a black box at the top, taken as passed from the slice's own report
+in ``build/signoff/hdm_slice``. In this build that report is the release 1.2
+sign-off of the unchanged slice, which is the one that the top's trial
+places.
 
 Spare diodes
 ------------
@@ -233,10 +250,13 @@ passed), ``netlist-reset-x`` (2 passed) and ``netlist-scan-flush`` (21 chains,
 Not run or open
 ---------------
 
-* The top's sign-off runs are recorded below only as far as they had
-  finished.
 * ``netlist-power-cycle`` and ``netlist-bist`` were not run on the rebuilt
   netlists, nor the whole sign-off of either rebuilt level.
 * slack, electrical and clocks were not run on the changed layouts. The
   buffer adds about 0.1 ns to a path with 6 ns or more to spare.
 * No antenna violation arose, so the spare diode and jumper steps are untried.
+* The stricter antenna deck (``make antenna-strict``) was not run on the
+  top's changed GDS.
+* ``netlist-spares`` with ``SPARES_USED`` was not run on the changed
+  netlists. The release 1.2 netlists have no spare diodes, so the check as
+  it now stands would fail them on the diode count.
