@@ -336,7 +336,8 @@ The changed layout is then checked as follows:
 * The netlist is proved equal to the changed RTL, and the whole sign-off
   runs (routing, antenna, DRC, LVS, slack, electrical, clocks).
 * The netlist checks run with the used spares named in ``SPARES_USED``, so
-  the spare check holds the unused groups as before.
+  the spare check holds the unused groups as before. On a release 1.2
+  layout, whose groups have no diodes, ``SPARE_DIODES=0`` is given as well.
 * Where a spare flop was used, the clock tree is checked again at every
   corner and mode.
 

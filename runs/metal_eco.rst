@@ -204,6 +204,17 @@ in ``build/signoff/hdm_slice``. In this build that report is the release 1.2
 sign-off of the unchanged slice, which is the one that the top's trial
 places.
 
+Netlist checks of the changed netlists
+--------------------------------------
+
+``make netlist-spares`` with ``SPARES_USED="hdm_slice/spare_7_buf
+hdm_top/spare_10_buf"`` and ``SPARE_DIODES=0``, since the release 1.2 groups
+have no diodes, passed on both changed netlists (179 and 99 unused spare
+cells). Without ``SPARES_USED`` it fails on exactly the two used buffers, as
+``spare_7_buf/A is on _01972_, not on a tie of its group``.
+``netlist-reset-x`` (2 passed) and ``netlist-scan-flush`` (21 chains) passed
+on the changed netlists.
+
 Spare diodes
 ------------
 
@@ -257,6 +268,3 @@ Not run or open
 * No antenna violation arose, so the spare diode and jumper steps are untried.
 * The stricter antenna deck (``make antenna-strict``) was not run on the
   top's changed GDS.
-* ``netlist-spares`` with ``SPARES_USED`` was not run on the changed
-  netlists. The release 1.2 netlists have no spare diodes, so the check as
-  it now stands would fail them on the diode count.
