@@ -345,7 +345,7 @@ The changed layout is then checked as follows:
 a copy of a release build, named by ``ECO_RELEASE``, with one spare buffer
 put into a net of ample slack, and ``make eco-trial-slice-signoff`` and
 ``make eco-trial-top-signoff`` run the checks above on the result. The trial
-of release 1.2 is recorded in the metal-only change record.
+of release 1.2 is recorded in the run record Metal-only change trial.
 
 Obligations of the chip
 -----------------------
