@@ -27,6 +27,7 @@ include tests/netlist/spares.mk
 include flow/handoff.mk
 include flow/library_only.mk
 include flow/views.mk
+include flow/eco_trial/eco.mk
 
 # reference model against the direct inverse
 model-check:
