@@ -170,5 +170,6 @@ slice-check-decap: $(SLICE_PD_DIR)/final.def flow/check_decap.tcl flow/common/de
 	$(slice_env) CHECK_DEF=$< CHECK_TECH_LEF=$(slice_platform)/lef/sg13g2_tech.lef \
 	    CHECK_LEFS="$(slice_platform)/lef/sg13g2_stdcell.lef $(slice_platform)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	    CHECK_POWER=VDD_SW CHECK_CORNER=typ_1p20V_25C CHECK_MIN_DECAP=1 \
+	    CHECK_TARGET_PF=$(patsubst DECAP_TARGET_PF=%,%,$(filter DECAP_TARGET_PF=%,$(slice_config))) \
 	    openroad -no_splash -exit flow/check_decap.tcl > $(SLICE_PD_DIR)/reports/check_decap.rpt 2>&1; status=$$?; \
 	    grep "^decap\|^PASS\|^FAIL" $(SLICE_PD_DIR)/reports/check_decap.rpt; exit $$status

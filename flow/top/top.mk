@@ -166,6 +166,6 @@ top-signoff: $(TOP_PD_DIR)/final.gds top-power-sources
 # decap cells of the final layout: counts, capacitance, leakage and supplies
 top-check-decap: $(TOP_PD_DIR)/final.def flow/check_decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
 	$(top_pd_env) CHECK_DEF=$< CHECK_TECH_LEF=$(TOP_TECH_LEF) CHECK_LEFS="$(TOP_CELL_LEF) $(TOP_SLICE_LEF)" \
-	    CHECK_POWER=VDD CHECK_CORNER=typ_1p20V_25C CHECK_MIN_DECAP=1 \
+	    CHECK_POWER=VDD CHECK_CORNER=typ_1p20V_25C CHECK_MIN_DECAP=1 CHECK_TARGET_PF=$(TOP_DECAP_TARGET_PF) \
 	    openroad -no_init -exit flow/check_decap.tcl > $(TOP_PD_DIR)/reports/check_decap.rpt 2>&1; status=$$?; \
 	    grep "^decap\|^PASS\|^FAIL" $(TOP_PD_DIR)/reports/check_decap.rpt; exit $$status
