@@ -7,7 +7,8 @@ proc decap_cell {name} {
 # Decap cells in the free sites of the rows inside BOXES and outside AVOID
 # (um), before detailed routing, so that the router sees their Metal1. KEEP
 # sites stay free beside every other cell for later repairs. Where the boxes
-# hold more than TARGET_FF, each gap is filled to the same share.
+# hold more than TARGET_FF, each gap is filled to the same share. Gives the
+# capacitance placed, in fF.
 proc place_decap {boxes target_ff keep {avoid {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -51,7 +52,6 @@ proc place_decap {boxes target_ff keep {avoid {}}} {
 
     # free gaps inside the boxes, snapped to the sites
     set gaps {}
-    set capacity 0.0
     foreach y [dict keys $rows] {
         foreach row [dict get $rows $y] {
             set row_box [$row getBBox]
@@ -95,19 +95,39 @@ proc place_decap {boxes target_ff keep {avoid {}}} {
         set last [expr {int(floor(double($end - $origin) / $site))}]
         if {$last - $first < [[lindex $masters end] getWidth] / $site} continue
         lappend placed_gaps [list $row $first $last]
-        set capacity [expr {$capacity + ($last - $first) * $site}]
     }
 
-    # capacitance per width of the largest cell sets the share
-    set largest [lindex $masters 0]
-    set per_width [expr {[dict get $::decap_cells [$largest getName] capacitance_ff] / [$largest getWidth]}]
-    set share [expr {min(1.0, $target_ff / max(1.0, $capacity * $per_width))}]
+    # Each gap takes whole cells up to its share, which falls short of the
+    # share itself, so the share is raised until the cells reach the target.
+    set share 1.0
+    if {[lindex [fill_gaps $placed_gaps $masters 1.0 0] 1] > $target_ff} {
+        set low 0.0
+        for {set step 0} {$step < 16} {incr step} {
+            set middle [expr {($low + $share) / 2}]
+            if {[lindex [fill_gaps $placed_gaps $masters $middle 0] 1] >= $target_ff} {
+                set share $middle
+            } else {
+                set low $middle
+            }
+        }
+    }
 
     # Decap is laid as fixed. The repairs after routing legalize around it,
     # where placed decap had let them shift thousands of cells.
+    lassign [fill_gaps $placed_gaps $masters $share 1] count total
+    puts [format "decap: %d cells, %.1f pF estimated, %.0f%% of the free sites in the boxes" \
+        $count [expr {$total / 1000.0}] [expr {100 * $share}]]
+    return $total
+}
+
+# whole decap cells from the left of each gap up to its share of the sites,
+# created only with CREATE; gives the count and the capacitance in fF
+proc fill_gaps {gaps masters share create} {
+    set block [ord::get_db_block]
+    set index 0
     set count 0
     set total 0.0
-    foreach gap $placed_gaps {
+    foreach gap $gaps {
         lassign $gap row first last
         set site [[$row getSite] getWidth]
         set origin [lindex [$row getOrigin] 0]
@@ -116,10 +136,13 @@ proc place_decap {boxes target_ff keep {avoid {}}} {
         foreach master $masters {
             set sites [expr {[$master getWidth] / $site}]
             while {$free >= $sites} {
-                set inst [odb::dbInst_create $block $master DECAP_$count]
-                $inst setOrient [$row getOrient]
-                $inst setLocation $x [[$row getBBox] yMin]
-                $inst setPlacementStatus FIRM
+                if {$create} {
+                    while {[$block findInst DECAP_$index] ne "NULL"} { incr index }
+                    set inst [odb::dbInst_create $block $master DECAP_$index]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x [[$row getBBox] yMin]
+                    $inst setPlacementStatus FIRM
+                }
                 set x [expr {$x + $sites * $site}]
                 set free [expr {$free - $sites}]
                 set total [expr {$total + [dict get $::decap_cells [$master getName] capacitance_ff]}]
@@ -127,9 +150,7 @@ proc place_decap {boxes target_ff keep {avoid {}}} {
             }
         }
     }
-    puts [format "decap: %d cells, %.1f pF estimated, %.0f%% of the free sites in the boxes" \
-        $count [expr {$total / 1000.0}] [expr {100 * $share}]]
-    return $count
+    list $count $total
 }
 
 # plain fill only, where remove_fillers would take the decap cells too
