@@ -17,6 +17,7 @@ include flow/slice/slice.mk
 include flow/slice/reset.mk
 include flow/top/top.mk
 include flow/antenna.mk
+include flow/decap.mk
 include tests/slice/slice_tests.mk
 include tests/top/top_tests.mk
 include tests/mutants/mutants.mk

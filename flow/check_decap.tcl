@@ -14,8 +14,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {![decap_cell $name]} continue
     incr count
-    set capacitance [expr {$capacitance + [dict get $::decap_cells $name capacitance_ff] / 1000.0}]
+    set capacitance [expr {$capacitance + [dict get $::decap_cells $name capacitance_ff]}]
 }
+set capacitance [expr {$capacitance / 1000.0}]
 set target $::env(CHECK_TARGET_PF)
 if {$wrong || $count < $::env(CHECK_MIN_DECAP) || $capacitance < $target} {
     puts [format "FAIL decap: %d cells, %.1f pF against %s pF needed, %d supply pins wrong" \
