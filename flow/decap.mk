@@ -3,8 +3,8 @@
 # row sites of each final layout by kind, inside and outside the bank bands,
 # and the runs of plain fill by length
 slice-decap-sites: $(SLICE_PD_DIR)/final.def flow/decap_sites.tcl
-	$(slice_env) CHECK_DEF=$< CHECK_TECH_LEF=$(slice_platform)/lef/sg13g2_tech.lef \
-	    CHECK_LEFS="$(slice_platform)/lef/sg13g2_stdcell.lef $(slice_platform)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+	$(slice_env) CHECK_DEF=$< CHECK_TECH_LEF=$(VIEW_TECH_LEF) \
+	    CHECK_LEFS="$(VIEW_CELL_LEF) $(VIEW_SRAM_LEF)" \
 	    openroad -no_splash -exit flow/decap_sites.tcl > $(SLICE_PD_DIR)/reports/decap_sites.rpt 2>&1
 	grep "^sites\|^fill runs" $(SLICE_PD_DIR)/reports/decap_sites.rpt
 
