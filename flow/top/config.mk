@@ -44,7 +44,7 @@ export TOP_MAX_LAYER = TopMetal1
 export TOP_THREADS = 4
 
 # decap ahead of detailed routing, over the band's units
-export TOP_DECAP_TARGET_PF = 1400
+export TOP_DECAP_TARGET_PF = 1410
 export TOP_DECAP_KEEP_SITES = 2
 export TOP_DECAP_UNITS = u_input u_band0 u_band1 u_band2 u_band3 u_merge
 
