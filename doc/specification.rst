@@ -631,18 +631,25 @@ Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed before
 detailed routing in the free sites where the current is drawn, and are fixed
 there. In the slice these are all rows of the logic region, with the lanes,
 the gather and the bank issue and steering logic, and the rows beside the
-SRAMs. The bank bands along the SRAMs' pin edges are left free, because the
-last timing repair adds its hold buffers at the SRAM inputs there. At the top
-the decap goes in the rows over the band from the input distribution to the
-merge. Two sites beside every logic cell are left to plain fill, so that later
-repairs find room. The capacitance of a cell is estimated from the drawn gate
-area of its two transistors and the oxide thickness of the kit's typical
+SRAMs, which hold about 3.08 nF. The rest of the target goes into the bank
+bands along the SRAMs' pin edges, as the same share of every free gap there.
+The other part of each gap stays free, because the last timing repair adds its
+hold buffers at the SRAM inputs in the bands. At the top the decap goes in the
+rows over the band from the input distribution to the merge, as the same share
+of every gap. Two sites beside every logic cell are left to plain fill, so that
+later repairs find room. The capacitance of a cell is estimated from the drawn
+gate area of its two transistors and the oxide thickness of the kit's typical
 models (2.24 nm n-channel, 1.97 nm p-channel), about 48 fF for
 ``sg13g2_decap_8`` and 24 fF for ``sg13g2_decap_4``. The estimate leaves out
 junction, overlap and wiring capacitance, and the capacitance of the cells and
 SRAM arrays that do not switch, which also holds charge. Leakage is the
 Liberty's ``cell_leakage_power`` at the typical corner (typ_1p20V_25C) and at
 the fast corner (fast_1p32V_m40C), where gate leakage is highest.
+
+The figures below are those of the final layouts built on the kit's views
+from commit 911dee2 (``make slice-final slice-views`` and ``make top-final
+top-gds`` at ``THREADS=4``), as counted by ``make slice-check-decap`` and
+``make top-check-decap`` after the last timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -651,34 +658,32 @@ the fast corner (fast_1p32V_m40C), where gate leakage is highest.
      - Slice (``VDD_SW``)
      - Top (``VDD``)
    * - Charge a cycle in the transform window
-     - 0.41 nC
-     - 0.17 nC
+     - 0.414 nC
+     - 0.168 nC
    * - Decap target at 120 mV
-     - 3.4 nF
-     - 1.4 nF
+     - 3.46 nF
+     - 1.41 nF
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
-     - 63,303 and 1,448
-     - 25,865 and 2,693
+     - 71,227 and 1,713
+     - 28,016 and 2,721
    * - Decap area
-     - 0.815 mm2
-     - 0.348 mm2
+     - 0.917 mm2
+     - 0.376 mm2
    * - Decap capacitance (estimate)
-     - 3.07 nF
-     - 1.31 nF
+     - 3.46 nF
+     - 1.41 nF
    * - Droop from one cycle's charge on the decap alone
-     - 0.13 V (11%)
-     - 0.13 V (11%)
+     - 0.120 V (10.0%)
+     - 0.119 V (9.9%)
    * - Added leakage, typical / fast corner
-     - 51 / 188 uW
-     - 22 / 80 uW
+     - 57 / 212 uW
+     - 23 / 86 uW
 
-Neither level reaches its target, because the free rows hold no more decap
-once the bank bands and the repairs' sites are kept free. On the decap alone a
-cycle's charge droops either rail by 0.13 V, 11% of the supply against the 10%
-allowed, and the
-capacitance of the logic that does not switch and the grid's current within
-the cycle make up the rest. The added leakage is 0.1% of the slice's power in
-the window at the typical corner, and 0.4% at the fast one.
+Both levels reach their targets, so a cycle's charge is held within the 10%
+allowed on the decap alone. The capacitance of the logic that does not switch
+and the grid's current within the cycle are left as margin. The added leakage
+is 0.1% of the slice's power in the window at the typical corner, and 0.4% at
+the fast one.
 
 Test
 ----
