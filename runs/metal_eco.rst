@@ -213,7 +213,10 @@ have no diodes, passed on both changed netlists (179 and 99 unused spare
 cells). Without ``SPARES_USED`` it fails on exactly the two used buffers, as
 ``spare_7_buf/A is on _01972_, not on a tie of its group``.
 ``netlist-reset-x`` (2 passed) and ``netlist-scan-flush`` (21 chains) passed
-on the changed netlists.
+on the changed netlists. The slice's change lies in bank 1's BIST counter, so
+``make netlist-bist`` was run on them as well: ``BIST_RESULT 00030000, DONE
+and PASS on all 16 macros``, then a checked frame with 59,188 checks and 0
+errors (``RUN PASS``, 19 minutes in ``build/netcheck/gate/bist.log``).
 
 Spare diodes
 ------------
