@@ -254,8 +254,10 @@ reports, not sign-off's, so they only show that timing did not break.
 
 The slice's setup slack fell by 0.42 ns with nothing but the diodes changed.
 The diodes are on no net and add no load, but every stage from placement on
-was rebuilt around their places. The cause was not looked into. ``make netlist-spares`` passed on both rebuilt
-netlists (18 and 10 groups, 252 and 140 cells), and ``make
+was rebuilt around their places. The cause was not looked into.
+
+``make netlist-spares`` passed on both rebuilt netlists (18 and 10 groups,
+252 and 140 cells), and ``make
 netlist-spares-negative`` failed the check, as it must, on a slice diode tied
 to ``clk`` and on a group short of one diode. ``netlist-clamp-upf`` (13
 passed), ``netlist-reset-x`` (2 passed) and ``netlist-scan-flush`` (21 chains,
@@ -264,8 +266,11 @@ passed), ``netlist-reset-x`` (2 passed) and ``netlist-scan-flush`` (21 chains,
 Not run or open
 ---------------
 
-* ``netlist-power-cycle`` and ``netlist-bist`` were not run on the rebuilt
-  netlists, nor the whole sign-off of either rebuilt level.
+* ``netlist-power-cycle`` and ``netlist-bist`` were not run on the netlists
+  rebuilt with diodes, nor the whole sign-off of either rebuilt level. The
+  spare table in the integration notes still shows release 1.2's places and
+  must be written again by ``make spares-table`` from release 1.3's build.
+* ``netlist-power-cycle`` was not run on the changed netlists.
 * slack, electrical and clocks were not run on the changed layouts. The
   buffer adds about 0.1 ns to a path with 6 ns or more to spare.
 * No antenna violation arose, so the spare diode and jumper steps are untried.
