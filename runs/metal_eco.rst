@@ -18,7 +18,11 @@ which run ``signoff run signoff/eco_trial/LEVEL.toml --only
 frozen,equiv,routing,antenna,drc,lvs -j 4``. All results are in
 ``/var/cache/hdm-metal/eco_trial``: the copies of the release in
 ``release/``, the changed layouts in ``hdm_slice/`` and ``hdm_top/``, and the
-sign-off runs in ``so_slice/`` and ``so_top/``.
+sign-off runs in ``so_slice/`` and ``so_top/``. The configurations were
+generated from the release 1.2 sign-off settings (commit 03090a2). Since
+then ``make eco-trial-configs`` writes them from settings that name the kit's
+views, which a release 1.2 slice cannot be read with, because its DEF uses a
+via rule of the stock flow's technology LEF.
 
 Changes
 -------
