@@ -290,6 +290,16 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 53.93% slice utilization
      - release_1_2.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
+   * - both
+     - decap to the derived amount on the kit's views, build of 911dee2
+     - decap checks PASS at 3.46 and 1.41 nF; sign-off slack, electrical, clocks, DRC and LVS PASS at both levels; flat timing met
+     - +1.270, +0.981
+     - 0
+     - +0.092, +0.115
+     - stages ahead of the decap unchanged
+     - 0
+     - 54.13% slice utilization, 93.9% with decap
+     - decap.rst (decap to the derived amount)
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since
