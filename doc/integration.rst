@@ -51,6 +51,15 @@ built. The GDS, netlists and parasitics are build products only.
      - The clamp and UPF report, the gate-level power-cycle logs, the BIST log on all 16 SRAMs, the views check and the constraints check.
      - The final netlists and views
 
+Every view is made from the kit's own cell and SRAM views in
+``$PDK_ROOT/ihp-sg13g2/libs.ref``: the standard-cell Liberty revision 0.1.4
+(November 2025) at all three corners, and the kit's LEF, GDS and SRAM views.
+A chip that times the block on the stock flow's copy of the Liberty
+(revision 0.1.3) will read more slack than the block was signed off with,
+because that copy gives each input pin a single capacitance where 0.1.4 gives
+a range, and the timer loads nets with its upper bound for setup and its
+lower bound for hold.
+
 The timing models include the block's 5% derates in their setup and hold
 values but not in their delay arcs, and carry no clock uncertainty, so the
 chip applies its own derates and uncertainty to the arcs. The bounds on
