@@ -647,7 +647,7 @@ Liberty's ``cell_leakage_power`` at the typical corner (typ_1p20V_25C) and at
 the fast corner (fast_1p32V_m40C), where gate leakage is highest.
 
 The figures below are those of the final layouts built on the kit's views
-from commit 911dee2 (``make slice-final slice-views`` and ``make top-final
+from commit 09b8908 (``make slice-final slice-views`` and ``make top-final
 top-gds`` at ``THREADS=4``), as counted by ``make slice-check-decap`` and
 ``make top-check-decap`` after the last timing repair.
 
@@ -664,8 +664,8 @@ top-gds`` at ``THREADS=4``), as counted by ``make slice-check-decap`` and
      - 3.46 nF
      - 1.41 nF
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
-     - 71,227 and 1,713
-     - 28,016 and 2,721
+     - 71,231 and 1,728
+     - 28,039 and 2,790
    * - Decap area
      - 0.917 mm2
      - 0.376 mm2
