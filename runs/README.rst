@@ -300,6 +300,16 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 54.13% slice utilization, 93.9% with decap
      - decap.rst (decap to the derived amount)
+   * - both
+     - the same with main's spare diodes merged, build of 09b8908
+     - decap checks PASS at 3.46 and 1.41 nF; sign-off slack, electrical, clocks, DRC and LVS; flat timing met
+     - +1.097, +0.983
+     - 0
+     - +0.089, +0.114
+     - stages ahead of the decap unchanged
+     - 0
+     - 54.13% slice utilization, 93.9% with decap
+     - decap.rst (decap to the derived amount); the setup change comes with the diodes
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

@@ -327,6 +327,52 @@ under the build link's target, and those of main's arrangement
 kit's 862 rules with its extra rules, the top's 590 rules without them, as in
 release 1.2.
 
+After these runs main's spare diodes (four unconnected ``sg13g2_antennanp`` in
+every spare group) were merged, and both levels were built again from
+09b8908 in the same way. Its sign-off runs wrote the ``so_*_merged_*``
+folders. The decap reaches its targets as before, and the repair still adds
+only buffers in free sites and leaves every decap cell in place (72,959
+before and after it).
+
+::
+
+    make slice-check-decap top-check-decap (09b8908)
+    PASS decap: 72959 cells, 3460.6 pF of the 3460 pF needed, all on VDD_SW and VSS
+    PASS decap: 30829 cells, 1412.8 pF of the 1410 pF needed, all on VDD and VSS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Decap cells, capacitance (estimate)
+     - 72,959, 3.46 nF (60% of the bands' free sites)
+     - 30,829, 1.41 nF (71% in the band's units)
+   * - Repair on extracted parasitics: hold buffers, placed cells moved, largest move
+     - 89, 11, 12.2 um
+     - 54, none by the legalizer
+   * - Setup slack, slow / fast
+     - +1.097 / +3.509
+     - +0.983 / +3.356
+   * - Hold slack, slow / fast
+     - +0.264 / +0.089
+     - +0.370 / +0.114
+   * - Utilization, without and with decap
+     - 54.13%, 93.9%
+     - 81.24%, 84.4%
+   * - DRC markers (kit deck, no waiver), LVS
+     - 0 (862 rules), clean
+     - 0 (590 rules), clean
+
+The slice's setup fell from +1.270 to +1.097 ns with the diodes. The same
+sources with the slice's decap placed as in release 1.2 read the same +1.097
+ns in the flow's final report (hold +0.091 against +0.092 ns), so the change
+comes with the diodes' placement and not with the decap. ``make top-flat`` met
+every mode and corner, setup +1.097 ns slow and hold +0.092 ns fast, the same
+inside the slices. The slice's own sign-off reads 3 ps less hold (+0.089 ns),
+which was not looked into.
+
 Not run or open
 ~~~~~~~~~~~~~~~
 
@@ -342,4 +388,7 @@ Not run or open
   its own session on the slice, where the final extraction from the DEF and
   sign-off read +1.27 ns. Main's arrangement shows the same (0.64 ns), and the
   cause was not looked into.
+* Of sign-off's timing group only placement, slack, electrical and clocks
+  were run. Its corners, parasitics, sdc, constrained and exceptions checks
+  were not.
 * The DRC of the middle columns' layouts was not run.
