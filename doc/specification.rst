@@ -616,16 +616,17 @@ the band's cells. The workload run's power window covers the transform of a
 dense random frame in all four slices.
 
 Within a cycle the supply current comes first from the capacitance between
-the rails and only then through the grid. The slice draws 51.7 mW in the
-transform window, 43.1 mA at 1.2 V, so each cycle at 104 MHz takes 0.414 nC
-from ``VDD_SW``. The top's own share of the window's power is 227.8 - 4 x 51.7
-= 21.0 mW, or 0.168 nC a cycle from ``VDD``. The droop allowed within a cycle
-is taken as 10% (120 mV), since the slow corner is characterized at 1.08 V.
-Holding a whole cycle's charge within it takes 0.414 / 0.12 = 3.45 nF in a
-slice and 0.168 / 0.12 = 1.40 nF at the top. The flows' targets are these
-amounts rounded up, 3.46 nF (``DECAP_TARGET_PF``) and 1.41 nF
-(``TOP_DECAP_TARGET_PF``), and the decap check of each final layout fails
-below them.
+the rails and only then through the grid. In the release 1.3 layout a slice
+draws 52.3 mW in the transform window, 43.6 mA at 1.2 V, so each cycle at
+104 MHz takes 0.419 nC from ``VDD_SW``. The top's own share of the window's
+power is 230.1 - 4 x 52.3 = 20.9 mW, or 0.168 nC a cycle from ``VDD``. The
+droop allowed within a cycle is taken as 10% (120 mV), since the slow corner
+is characterized at 1.08 V. Holding a whole cycle's charge within it takes
+0.419 / 0.12 = 3.49 nF in a slice and 0.168 / 0.12 = 1.40 nF at the top. The
+flows' targets, 3.52 nF (``DECAP_TARGET_PF``) and 1.41 nF
+(``TOP_DECAP_TARGET_PF``), leave about 1% for the power's change from one
+layout to the next, and the decap check of each final layout fails below
+them.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed before
 detailed routing in the free sites where the current is drawn, and are fixed

@@ -61,7 +61,7 @@ slice_config += ANTENNA_RATIO_MARGIN=30
 slice_config += FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 # decap ahead of detailed routing, beside the macros and over the named units
-slice_config += DECAP_TARGET_PF=3460
+slice_config += DECAP_TARGET_PF=3520
 slice_config += DECAP_KEEP_SITES=2
 
 # repair on extracted parasitics
