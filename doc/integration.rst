@@ -97,13 +97,13 @@ block's TopMetal2 straps keep the kit's TM2.bR spacing, and straps that the
 chip adds beside them must keep it too.
 
 When the board switches ``VDD_SW`` on, it charges the decap of all four slices,
-about 13.8 nF (4 x 3.46 nF, where release 1.2 had 4 x 3.07 nF), which sets the
+about 14.1 nF (4 x 3.52 nF, where release 1.2 had 4 x 3.07 nF), which sets the
 in-rush current together with the switch's ramp. The figure is an estimate from
 the decap cells' gate area and the oxide thickness of the kit's models, as
 derived in the specification (Grid and IR drop). It includes only the decap
 cells, and leaves out the rail wiring, the junctions and gates of the logic and
-the SRAM arrays, so the load on the switch is larger. Bringing 13.8 nF to 1.2 V
-takes 16.6 nC, which for example is 1.7 mA on average over a ramp of 10 us.
+the SRAM arrays, so the load on the switch is larger. Bringing 14.1 nF to 1.2 V
+takes 16.9 nC, which for example is 1.7 mA on average over a ramp of 10 us.
 
 Pins and keep-out
 -----------------

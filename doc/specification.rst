@@ -647,10 +647,10 @@ SRAM arrays that do not switch, which also holds charge. Leakage is the
 Liberty's ``cell_leakage_power`` at the typical corner (typ_1p20V_25C) and at
 the fast corner (fast_1p32V_m40C), where gate leakage is highest.
 
-The figures below are those of the final layouts built on the kit's views
-from commit 09b8908 (``make slice-final slice-views`` and ``make top-final
-top-gds`` at ``THREADS=4``), as counted by ``make slice-check-decap`` and
-``make top-check-decap`` after the last timing repair.
+The figures below are those of the release 1.3 layouts, from ``make
+signoff`` on a clean checkout of commit 4c25751 at ``THREADS=4``, as counted
+by ``make slice-check-decap`` and ``make top-check-decap`` after the last
+timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -659,25 +659,25 @@ top-gds`` at ``THREADS=4``), as counted by ``make slice-check-decap`` and
      - Slice (``VDD_SW``)
      - Top (``VDD``)
    * - Charge a cycle in the transform window
-     - 0.414 nC
+     - 0.419 nC
      - 0.168 nC
    * - Decap target at 120 mV
-     - 3.46 nF
+     - 3.52 nF
      - 1.41 nF
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
-     - 71,231 and 1,728
-     - 28,039 and 2,790
+     - 72,457 and 1,753
+     - 28,106 and 2,653
    * - Decap area
-     - 0.917 mm2
+     - 0.933 mm2
      - 0.376 mm2
    * - Decap capacitance (estimate)
-     - 3.46 nF
+     - 3.52 nF
      - 1.41 nF
    * - Droop from one cycle's charge on the decap alone
-     - 0.120 V (10.0%)
+     - 0.119 V (9.9%)
      - 0.119 V (9.9%)
    * - Added leakage, typical / fast corner
-     - 57 / 212 uW
+     - 58 / 215 uW
      - 23 / 86 uW
 
 Both levels reach their targets, so a cycle's charge is held within the 10%

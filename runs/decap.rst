@@ -371,7 +371,22 @@ ns in the flow's final report (hold +0.091 against +0.092 ns), so the change
 comes with the diodes' placement and not with the decap. ``make top-flat`` met
 every mode and corner, setup +1.097 ns slow and hold +0.092 ns fast, the same
 inside the slices. The slice's own sign-off reads 3 ps less hold (+0.089 ns),
-which was not looked into.
+which was not looked into. That 3 ps is an input port path
+(``in_row[3]`` to ``in_row_q[3]``, +0.0886 ns) under the slice's port budget,
+which flat timing replaces by the top's real drivers. The slice's worst
+internal hold path (``g_bank[1].u_sram.din_q[55]`` into its SRAM, +0.0917 ns)
+equals flat timing's +0.092 ns.
+
+Release build
+~~~~~~~~~~~~~
+
+The whole sign-off of the first clean build on the kit's views measured the
+slice's power in the transform window at 52.3 mW, where the targets had taken
+release 1.1's 51.7 mW. A cycle then takes 0.419 nC, which needs 3.49 nF
+within 120 mV, so the slice's target was raised to 3.52 nF, about 1% above
+(specification, Grid and IR drop). The bank bands take 69% of their free
+sites where they took 60%, and the slice's slack did not move (setup
++1.097 ns, hold +0.089 ns). The release 1.3 record gives the final figures.
 
 Not run or open
 ~~~~~~~~~~~~~~~
