@@ -284,17 +284,17 @@ layouts by ``make spares-table``.
      - ``hdm_slice``
      - ``hdm_top``
    * - Groups, spare cells
-     - 10, 100
-     - 18, 180
+     - 10, 140 (40 diodes)
+     - 18, 252 (72 diodes)
    * - Spare cell area (um2)
-     - 1,288
-     - 2,319
+     - 1,506
+     - 2,711
    * - Placed cells with spares, without
-     - 9,212, 9,112
-     - 18,567, 18,387
+     - 9,573, 9,433
+     - 18,073, 17,821
    * - Utilization with spares, without
-     - 53.93%, 53.88%
-     - 81.25%, 81.23%
+     - 54.13%, 54.06%
+     - 81.19%, 81.17%
 
 Utilization is that of the sign-off's placement check, standard cells and
 macros over the core, as the specification defines it. The spares are no
@@ -378,9 +378,9 @@ The block leaves these to the chip, and its sign-off does not cover them:
 Sign-off figures
 ----------------
 
-The figures of release 1.2 come from one ``make signoff`` from a clean
-checkout of commit b2af837, whose whole sign-off runs passed at both levels.
-The release notes list the rest.
+The figures of release 1.3 come from one ``make signoff`` from a clean
+checkout of commit 4c25751, on the kit's views, whose whole sign-off runs
+passed at both levels. The release notes list the rest.
 
 .. list-table::
    :header-rows: 1
@@ -389,23 +389,23 @@ The release notes list the rest.
      - ``hdm_slice``
      - ``hdm_top``
    * - Setup slack, slow corner (ns)
-     - +1.324
-     - +1.175
+     - +1.097
+     - +1.395
    * - Hold slack, fast corner (ns)
      - +0.089
-     - +0.120
+     - +0.114
    * - Flat timing, worst setup and hold (ns)
      - 
-     - +1.324 slow, +0.089 fast
+     - +1.097 slow, +0.092 fast
    * - Static IR drop
-     - ``VDD_SW`` 0.088%, ``VSS`` 0.094%
-     - ``VDD`` 0.148%, ``VDD_SW`` 0.392%, ``VSS`` 0.340%
+     - ``VDD_SW`` 0.109%, ``VSS`` 0.084%
+     - ``VDD`` 0.153%, ``VDD_SW`` 0.398%, ``VSS`` 0.345%
    * - Power in the transform window (mW)
-     - 51.5
-     - 226.3 with the slices
+     - 52.3
+     - 230.0 with the slices
    * - Decap (estimate)
-     - 3.07 nF on ``VDD_SW``
-     - 1.31 nF on ``VDD``
+     - 3.52 nF on ``VDD_SW``
+     - 1.41 nF on ``VDD``
    * - Clock-pin slew, typical (ps)
-     - 122
-     - 101
+     - 105
+     - 110

@@ -1,6 +1,202 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 signs ``hdm_top`` off on the kit's own cell and SRAM views: IHP
+SG13G2 in ``$PDK_ROOT``, with the standard-cell Liberty revision 0.1.4 of
+November 2025 at all three corners, where releases 1.0 to 1.2 were timed on
+the stock flow's copy, revision 0.1.3. It also brings both levels' decap to
+the amount derived from a cycle's charge, adds spare antenna diodes to every
+spare group, and corrects the steps of a metal-only change. The function,
+the ports, the registers, the bench and both outlines are those of release
+1.2, which still builds from commit b2af837. Its figures come from one
+``make signoff`` from a clean checkout of commit 4c25751 with an empty build
+folder at ``THREADS=4``, which rebuilt both levels from the RTL, ran the
+whole sign-off of each level with ``--record``, flat timing, the stricter
+antenna deck and every netlist check, and gathered the hand-off. The release
+runs (``signoff run --release``, each level in its own output folder)
+followed on the same build. The changes are recorded in the run record
+Release 1.3.
+
+Signed off in 1.3
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hdm_slice``
+     - ``hdm_top``
+   * - View set
+     - the kit's, cell Liberty 0.1.4
+     - the kit's, cell Liberty 0.1.4
+   * - Sign-off run, whole
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Sign-off run, release
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - Setup slack, slow corner, func (ns)
+     - +1.097
+     - +1.395
+   * - Hold slack, fast corner (ns)
+     - +0.089
+     - +0.114
+   * - Setup slack, slow corner, shift (ns)
+     - +26.60
+     - +2.413
+   * - Cells after synthesis, placed with spares
+     - 6,326, 9,573
+     - 13,660, 18,073
+   * - Spare groups, cells
+     - 10, 140 (40 diodes)
+     - 18, 252 (72 diodes)
+   * - Decap cells, capacitance (estimate)
+     - 74,210, 3.52 nF on ``VDD_SW``
+     - 30,759, 1.41 nF on ``VDD``
+   * - Utilization without spares and decap, with spares, with decap too
+     - 54.06%, 54.13%, 94.6%
+     - 81.17%, 81.19%, 84.3%
+   * - Frame, workload run (cycles)
+     - 22,576
+     - 22,576
+   * - Power in the transform window (mW), leakage (uW)
+     - 52.3, 64
+     - 230.0 (slices 4 x 52.3), 27
+   * - Static IR drop
+     - VDD_SW 0.109%, VSS 0.084%
+     - VDD 0.153%, VDD_SW 0.398%, VSS 0.345%
+   * - Static IR drop at 1.25 x, both levels added
+     - 
+     - VDD 0.19%, VDD_SW 0.63%, VSS 0.54% (limit 2%)
+   * - Clock-pin slew, typical (ps)
+     - 105.1
+     - 110.4
+   * - Mutants caught, all and control draws
+     - 93% and 90%
+     - 93% and 90%
+   * - Line and branch coverage
+     - 100% and 100%
+     - 100% and 100%
+
+The project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - One view set in every stage (``flow/check_liberty.py``)
+     - 139 Liberty reads, one file for each view, all from the kit; sign-off's corners name the same files; no script names a Liberty folder or calls ``read_liberty`` itself
+   * - Flat timing, every mode at both corners, one session each
+     - met: setup +1.097 ns slow, hold +0.092 ns fast; inside the slices equal to the slice's sign-off within 1 ps on paths between registers; spectra and scan inputs +0.357 and +0.360 ns of hold fast
+   * - Slice reset tree
+     - depth 9 at every one of 1,818 reset pins, insertion delay 1.266 to 1.704 ns at the slow corner
+   * - Decap of the final layouts
+     - 74,210 cells and 3520.0 pF in the slice on ``VDD_SW`` and ``VSS``, 30,759 and 1412.8 pF at the top on ``VDD`` and ``VSS``, each at or above its target, none off its supplies
+   * - Stricter antenna deck on the merged GDS
+     - 0 markers
+   * - Slice outputs clamped, UPF consistent with the netlist
+     - 13 passed, 0 failed on the final netlists
+   * - Spare groups on the final netlists
+     - 18 groups (252 cells) at the top and 10 (140) in the slice, four open diodes in each, every input on its group's ties, no output loaded, flops held in reset with the clock low
+   * - Gate-level power cycle (Icarus), by command and by unrequested falls of ``pwr_good``
+     - RUN PASS in both runs, 0 errors
+   * - Memory BIST on the final netlist
+     - RUN PASS, DONE and PASS on all 16 macros
+   * - Scan flush through all 21 chains
+     - 21 chains (16 of 454 or 455, 4 of 769, 1 of 68), 0 wrong bits
+   * - Control outputs after reset, four-state
+     - pass on RTL and final netlist
+   * - Views check and hand-off SDC check
+     - views check 10 passed, 0 failed; hand-off SDC 63 passed, 0 failed at three corners
+
+Changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Views. Synthesis, every layout stage, the timing views and abstracts, flat
+  timing, the hand-off views and their checks and the netlist checks read the
+  kit's cell and SRAM views, named by one make variable (``VIEW_SET``). The
+  build fails where two stages read different Liberty files for one view,
+  where a read falls outside the set, where a script names a Liberty folder
+  of its own, or where sign-off's corners name another file. Sign-off's
+  configurations give the kit's Liberty at all three corners and the kit's
+  SRAM Liberty by corner. The slice is laid out on the kit's technology LEF.
+  The hand-off views are made from the same set (integration notes, Views).
+* The kit's SRAM view gives ``A_DOUT`` the 0.064 pF limit that its tables
+  reach, so the slice's sign-off configuration no longer lists that pin.
+* Decap. The slice puts the rest of its target into the bank bands as the
+  same share of every free gap there, and both levels raise that share until
+  whole cells reach the target. The targets follow from release 1.3's power
+  (specification, Grid and IR drop), and the decap check fails a final
+  layout below them. The switch on ``VDD_SW`` now charges about 14.1 nF of
+  decap.
+* Spares. Every group holds four unconnected antenna diodes as well.
+* Metal-only changes. The steps tie a spare diode, or route a jumper on a
+  higher metal, where a touched net breaks the antenna rule, instead of
+  running antenna repair, and take sign-off's ``frozen`` check with ``keep =
+  ["base_layers"]`` as the proof that the base layers are unchanged.
+
+Corrections to release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.2 put 0.451 ns of flat timing's gap down to the kit's revision
+  giving each cell on the chain a longer delay. The cells' delay and
+  constraint tables agree with the stock copy's within 0.3%, and the longer
+  stage delays come from the loads: nearly every input pin of revision 0.1.4
+  carries a
+  capacitance range about 10% either side of the nominal value, which the
+  timer takes as the load in setup (upper bound) and in hold (lower bound).
+  On release 1.2's layouts that costs 0.414 ns of setup and 0.020 ns of
+  hold at the slice, and 0.155 and 0.024 ns at the top, every check still
+  passing (run record Release 1.2 on the kit's views).
+* The specification derived the decap from release 1.1's power and rounded
+  the amounts down, to 3.4 and 1.4 nF. A cycle's charge within 120 mV took
+  3.45 and 1.40 nF on that power, and takes 3.49 and 1.39 nF on release
+  1.3's.
+* Release 1.2 gave no cause for the slice's setup gain over release 1.1
+  (+0.879 to +1.324 ns). It came from the placement repair's cell sizes on
+  the lane chains (run record Slice setup between release 1.1 and 1.2).
+
+Open in 1.3
+~~~~~~~~~~~
+
+Nothing is listed as pending, and nothing is open at the release bars. These
+items stand outside what the sign-off command judges:
+
+* The decap capacitance is an estimate from the cells' gate area and the
+  kit's oxide thickness, and the 120 mV allowance was chosen here. The
+  switch's in-rush figure counts only the decap.
+* The metal-only steps were tried on copies of the release 1.2 layouts.
+  Neither a spare diode nor a jumper was needed there, so those two steps
+  are untried.
+* The kit's extra DRC rules at the top, and the density rules and metal fill
+  at both levels, were not run. They are left to the chip.
+* The slice's worst hold is an input port path under its port budget, which
+  flat timing replaces by the top's drivers.
+* The slice's repair on extracted parasitics reads about 0.6 ns less setup in
+  its own session than the final extraction and sign-off; the cause was not
+  found.
+* The mutants that survive the locked bench are those of release 1.2, each
+  planted by ``make mutant-tests`` against the bench meant for it, and the
+  readout's ``res_data`` loaded between beats is shown by none.
+* Two crossings are taken by the sign-off command on their written reasons
+  alone: ``hresetn`` and the scan inputs.
+* The hand-off SDC's output delays are numbers, so the chip gets no credit for
+  the clock path that a port register shares with the reference register, and
+  they need a propagated clock.
+* The drop at 1.25 times the power is scaled from the measured drop, which is
+  linear in current, and was not run at that power.
+* The repairs mark up to six upper nets of the kept reset tree as open to
+  crosstalk in placement, and one (``reset_tree_1_442900``, up to 0.62 of the
+  supply) after extraction. The tree is ``dont_touch``, and no noise analysis
+  was run.
+* The gate-level power-cycle run takes one fall of ``pwr_good`` in a stalled
+  readout. Falls on a row boundary or on the last beat are covered by the RTL
+  bench only.
+
 Release 1.2
 -----------
 

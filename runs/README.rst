@@ -310,6 +310,56 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 54.13% slice utilization, 93.9% with decap
      - decap.rst (decap to the derived amount); the setup change comes with the diodes
+   * - both
+     - release 1.2 layouts timed on the kit's Liberty, ``make library-only-timing``, ``make top-flat``
+     - sign-off timing groups PASS at both levels; flat timing met
+     - +0.910, +1.020
+     - 0
+     - +0.069, +0.096
+     - 
+     - 
+     - 
+     - library_only.rst
+   * - both
+     - first build on the kit's views, 2863d93, decap as in release 1.2
+     - slice timing, DRC, LVS, antenna and routing PASS; top timing PASS; flat timing met
+     - +1.270, +0.938
+     - 0
+     - +0.096, +0.114
+     - 0
+     - 0
+     - 
+     - runs on their own, no record beyond this row
+   * - both
+     - metal-only change trial on copies of the release 1.2 layouts
+     - frozen (base layers), equiv, routing, antenna, drc and lvs PASS at both levels
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - metal_eco.rst
+   * - both
+     - clean checkout of a654336, make signoff with --record
+     - SIGNOFF PASS at both levels; stopped in its netlist checks when its power run raised the slice's decap target
+     - +1.097, +0.983
+     - 0
+     - +0.089, +0.114
+     - 0
+     - 0
+     - 54.13% slice utilization
+     - release_1_3.rst
+   * - both
+     - release 1.3 build: make signoff from a clean checkout of 4c25751, with --record
+     - SIGNOFF PASS at both levels; release runs PASS
+     - +1.097, +1.395
+     - 0
+     - +0.089, +0.114
+     - 0
+     - 0
+     - 54.13% slice utilization
+     - release_1_3.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

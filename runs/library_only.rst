@@ -119,4 +119,4 @@ bound), and 0.003 ns of setup time, less a reconvergence credit 0.041 ns
 larger: 0.414 ns in all. The slice's other paths, which are shorter, and the
 top's, which are mostly wire and port budget, lost less.
 
-The rebuild on the kit's views is recorded with release 1.3.
+The record Release 1.3 sets the rebuild on the kit's views beside both.

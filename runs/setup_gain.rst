@@ -13,8 +13,8 @@ at +1.506 ns (from ``u_gather.word1[1]``), and +1.561 ns through
 Inputs
 ------
 
-The release 1.1 layout is not on this machine. The folder given as the clean
-build of release 1.1 holds a second build of release 1.2. Its slice
+The release 1.1 layout is not on this machine. The build folder kept under
+release 1.1's name turned out to hold a second build of release 1.2. Its slice
 ``final.def`` and ``final.v`` are byte for byte those of the release 1.2 clean
 build, with 64,751 decap cells and the kept reset tree, and its sign-off
 parasitics differ only in the ``*DATE`` line. Timing it reproduced release
