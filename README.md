@@ -155,9 +155,8 @@ stand-ins for the slices, the planted mutants, the BIST fault bench, and the sig
 command's lock, design, bench and mutant checks at both levels. It then takes the slice
 through global placement with its equivalence proof and floorplan check, places the top on
 the slice's views with its own floorplan check, and runs the early constraint check at both
-levels. On a clean clone of commit fd53f9c it took 21 minutes on this machine with
-`SIGNOFF_JOBS=4`, beside a release sign-off run; `make mutant-tests` alone takes under two
-minutes on four cores.
+levels. On a clean clone of commit d1a2e5a it took 14 minutes on this machine with nothing
+else running; `make mutant-tests` alone takes under two minutes on four cores.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole sign-off of each
 level, the decap checks of both layouts, flat timing, the stricter antenna deck and the
