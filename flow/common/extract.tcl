@@ -65,8 +65,26 @@ proc extract_corners {prefix tech_lef rules} {
     file delete ${prefix}_nominal.spef
 }
 
-# the flow's sessions time two corners
+# each scene takes the file of its corner
 proc read_corner_spefs {prefix} {
-    read_spef -corner slow ${prefix}_slow.spef
-    read_spef -corner fast ${prefix}_fast.spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] ${prefix}_[lindex [split [$scene name] _] end].spef
+    }
+}
+
+# The layout tool's own extraction of the database gave nets 2 to 4% more
+# capacitance than sign-off's extractor gives from the DEF, and the slice's
+# last repair then read 0.11 ns less setup on sign-off's worst path. Repairs on
+# extracted wires therefore take their parasitics from sign-off's extractor,
+# run on a DEF of the session's layout.
+proc extract_corners_from_def {prefix lefs rules} {
+    write_def ${prefix}.def
+    exec env EXTRACT_DEF=${prefix}.def EXTRACT_PREFIX=$prefix EXTRACT_LEFS=$lefs EXTRACT_RULES=$rules \
+        openroad -no_splash -no_init -threads 4 -exit flow/common/extract_def.tcl > ${prefix}_extract.log 2>@1
+    file delete ${prefix}.def
+    foreach corner [dict keys $::corner_capacitance] {
+        if {![file exists ${prefix}_$corner.spef]} {
+            error "extraction of ${prefix}.def wrote no ${prefix}_$corner.spef"
+        }
+    }
 }

@@ -12,6 +12,8 @@ slice_config += ADDITIONAL_LEFS=$(VIEW_SRAM_LEF)
 slice_config += SLOW_LIB_FILES="$(call cell_lib,slow_1p08V_125C) $(call sram_lib,slow_1p08V_125C)"
 slice_config += FAST_LIB_FILES="$(call cell_lib,fast_1p32V_m40C) $(call sram_lib,fast_1p32V_m40C)"
 slice_config += SDC_FILE=constraints/hdm_slice_func.sdc
+slice_config += SHIFT_SDC_FILE=constraints/hdm_slice_shift.sdc
+slice_config += SCAN_SDC_FILE=flow/slice/scan.sdc
 slice_config += PLACE_SITE=CoreSite
 slice_config += DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1"
 

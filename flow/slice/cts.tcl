@@ -5,11 +5,6 @@ set reports $::env(REPORTS_DIR)
 open_stage $results/3_place.odb
 set block [ord::get_db_block]
 
-# the flow times scan shift at the functional period, so that the chains get
-# their hold repair here. Sign-off's modes hold both ports by case analysis.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-
 # each SRAM's clock pins and the registers at its pins form a branch of their
 # own, a tap, and the rest of the registers a fifth. The macro column is
 # symmetric about the middle of the logic region, so the taps are driven from
@@ -244,9 +239,7 @@ estimate_parasitics -placement
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+read_modes
 estimate_parasitics -placement
 
 # repair against the built tree

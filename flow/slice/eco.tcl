@@ -6,15 +6,15 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
 open_stage $results/5_3_fill.odb
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+set extract_lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 
 # the placement estimates put the tree about 1 ns later than the routed
 # wires do, and the SRAM input holds moved with it, so the last repair runs
 # on extracted parasitics
 remove_plain_fill $::env(FILL_CELLS)
-extract_corners $results/eco_before $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners_from_def $results/eco_before $extract_lefs $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_corner_spefs $results/eco_before
+read_modes
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -80,8 +80,9 @@ global_connect
 check_placement
 write_db $results/5_4_eco.odb
 
-extract_corners $results/eco_after $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners_from_def $results/eco_after $extract_lefs $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_corner_spefs $results/eco_after
+read_modes
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

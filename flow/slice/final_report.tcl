@@ -5,6 +5,7 @@ set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
 open_stage $results/6_final.odb
 read_corner_spefs $results/final
+read_modes
 
 # reports on the extracted layout
 report_worst_slack -max -digits 3

@@ -6,7 +6,7 @@ read_lefs
 read_corners
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
-read_sdc $::env(SDC_FILE)
+define_modes
 set_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -4,8 +4,6 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
 open_stage $results/4_cts.odb
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
 
 # room on each layer left to the global router. Metal2 and Metal3 carry the
@@ -26,6 +24,7 @@ foreach inst [$block getInsts] {
 
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_modes
 
 # antenna diodes where the global routes break the ratio, with a margin for
 # the detailed routes, then repair on global-route parasitics. Both are

@@ -3,8 +3,6 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
 open_stage $results/5_1_grt.odb
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # decap before detailed routing, since the router keeps M1.b clean only around
 # cells that it sees

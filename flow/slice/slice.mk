@@ -34,7 +34,7 @@ $(SLICE_PD_DIR)/synth.v: $(SLICE_PD_DIR)/synth.stamp
 
 # floorplan, macros, pins, scan flops and power grid
 $(SLICE_PD_DIR)/2_floorplan.stamp: $(SLICE_PD_DIR)/synth.v flow/slice/floorplan.tcl flow/slice/pdn.tcl \
-    flow/common/kit.tcl flow/common/scan.tcl flow/common/tracks.tcl constraints/hdm_slice_func.sdc FORCE
+    flow/common/kit.tcl flow/common/scan.tcl flow/common/tracks.tcl constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/2_floorplan.odb: $(SLICE_PD_DIR)/2_floorplan.stamp
@@ -42,7 +42,7 @@ $(SLICE_PD_DIR)/2_floorplan.odb: $(SLICE_PD_DIR)/2_floorplan.stamp
 
 # global placement, scan chains stitched by location
 $(SLICE_PD_DIR)/3_1_gpl.stamp: $(SLICE_PD_DIR)/2_floorplan.odb flow/slice/global_place.tcl flow/slice/banks.tcl flow/common/kit.tcl \
-    flow/common/scan.tcl flow/common/tracks.tcl constraints/hdm_slice_func.sdc FORCE
+    flow/common/scan.tcl flow/common/tracks.tcl constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/3_1_gpl.odb: $(SLICE_PD_DIR)/3_1_gpl.stamp
@@ -53,7 +53,7 @@ $(SLICE_PD_DIR)/3_1_gpl.def $(SLICE_PD_DIR)/3_1_gpl.v: $(SLICE_PD_DIR)/3_1_gpl.o
 # repair and detailed placement
 $(SLICE_PD_DIR)/3_place.stamp: $(SLICE_PD_DIR)/3_1_gpl.odb flow/slice/place.tcl flow/slice/reset_tree.tcl flow/slice/banks.tcl flow/common/kit.tcl \
     flow/slice/spares.tcl flow/common/spares.tcl \
-    constraints/hdm_slice_func.sdc FORCE
+    constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/3_place.odb: $(SLICE_PD_DIR)/3_place.stamp
@@ -63,7 +63,7 @@ $(SLICE_PD_DIR)/3_place.def: $(SLICE_PD_DIR)/3_place.odb ;
 
 # clock tree, post-tree repair and detailed placement
 $(SLICE_PD_DIR)/4_cts.stamp: $(SLICE_PD_DIR)/3_place.odb flow/slice/cts.tcl flow/slice/banks.tcl flow/common/kit.tcl \
-    constraints/hdm_slice_func.sdc FORCE
+    constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/4_cts.odb: $(SLICE_PD_DIR)/4_cts.stamp
@@ -71,7 +71,7 @@ $(SLICE_PD_DIR)/4_cts.odb: $(SLICE_PD_DIR)/4_cts.stamp
 
 # global route
 $(SLICE_PD_DIR)/5_1_grt.stamp: $(SLICE_PD_DIR)/4_cts.odb flow/slice/global_route.tcl flow/slice/banks.tcl flow/common/kit.tcl \
-    constraints/hdm_slice_func.sdc FORCE
+    constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/5_1_grt.odb: $(SLICE_PD_DIR)/5_1_grt.stamp
@@ -79,15 +79,15 @@ $(SLICE_PD_DIR)/5_1_grt.odb: $(SLICE_PD_DIR)/5_1_grt.stamp
 
 # detailed route, antenna check and fill
 $(SLICE_PD_DIR)/5_3_fill.stamp: $(SLICE_PD_DIR)/5_1_grt.odb flow/slice/route.tcl flow/common/kit.tcl \
-    flow/slice/decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl constraints/hdm_slice_func.sdc FORCE
+    flow/slice/decap.tcl flow/common/decap.tcl flow/common/decap_cells.tcl constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/5_3_fill.odb: $(SLICE_PD_DIR)/5_3_fill.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_3_fill.log,flow/slice/route.tcl)
 
 # repair on extracted parasitics, as an incremental route of the filled layout
-$(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb flow/slice/eco.tcl flow/slice/banks.tcl flow/common/extract.tcl flow/common/kit.tcl \
-    flow/common/decap.tcl flow/common/decap_cells.tcl constraints/hdm_slice_func.sdc FORCE
+$(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb flow/slice/eco.tcl flow/slice/banks.tcl flow/common/extract.tcl flow/common/extract_def.tcl flow/common/kit.tcl \
+    flow/common/decap.tcl flow/common/decap_cells.tcl constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/5_4_eco.odb: $(SLICE_PD_DIR)/5_4_eco.stamp
@@ -95,7 +95,7 @@ $(SLICE_PD_DIR)/5_4_eco.odb: $(SLICE_PD_DIR)/5_4_eco.stamp
 
 # final reports, DEF, netlist and parasitics, and the GDS with the kit's cells and SRAMs
 $(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl flow/slice/final_report.tcl \
-    flow/common/extract.tcl flow/common/extract_def.tcl flow/common/kit.tcl constraints/hdm_slice_func.sdc FORCE
+    flow/common/extract.tcl flow/common/extract_def.tcl flow/common/kit.tcl constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 
 $(SLICE_PD_DIR)/final.def $(SLICE_PD_DIR)/final.v $(slice_spefs) &: $(SLICE_PD_DIR)/final.stamp

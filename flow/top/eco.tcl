@@ -8,11 +8,14 @@ set_mode layout
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc read_extracted {prefix} {
-    extract_corners $prefix $::env(TOP_TECH_LEF) $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    extract_corners_from_def $prefix [list $::env(TOP_TECH_LEF) $::env(TOP_CELL_LEF) $::env(TOP_SLICE_LEF)] \
+        $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     foreach scene [sta::scenes] {
         set corner [lindex [split [$scene name] _] end]
         read_spef -corner [$scene name] ${prefix}_$corner.spef
     }
+    read_modes
+    set_mode layout
 }
 
 # Misses left on the extracted layout, or slack under the margins that cover

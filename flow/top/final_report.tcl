@@ -7,6 +7,8 @@ foreach scene [sta::scenes] {
     set corner [lindex [split [$scene name] _] end]
     read_spef -corner [$scene name] $::env(TOP_OUT)/final_$corner.spef
 }
+read_modes
+set_mode layout
 
 # reports
 set reports $::env(TOP_OUT)/reports

@@ -100,7 +100,7 @@ $(TOP_PD_DIR)/5_2_route.odb: $(TOP_PD_DIR)/5_2_route.stamp
 
 # last misses mended on the extracted layout
 $(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/eco.tcl \
-    flow/common/decap.tcl flow/common/extract.tcl $(top_pd_modes) FORCE
+    flow/common/decap.tcl flow/common/extract.tcl flow/common/extract_def.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
 $(TOP_PD_DIR)/5_3_eco.odb: $(TOP_PD_DIR)/5_3_eco.stamp
