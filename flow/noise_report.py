@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+"""Peak crosstalk noise on the quiet nets of a layout, from the table of couplings,
+loads and slews that the layout tool writes, against a margin of the supply."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+
+class Failure(Exception):
+    pass
+
+
+def liberty_blocks(text):
+    """Yield (kind, name, body) of every group at any depth of a Liberty file."""
+    pattern = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{')
+    position = 0
+    while True:
+        match = pattern.search(text, position)
+        if not match:
+            return
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            if text[index] == '{':
+                depth += 1
+            elif text[index] == '}':
+                depth -= 1
+            index += 1
+        yield match.group(1), match.group(2).strip().strip('"'), text[match.end():index - 1]
+        position = match.end()
+
+
+def numbers(body, key):
+    match = re.search(key + r'\s*\(([\s\\]*(?:"[^"]*"[\s,\\]*)+)\)', body)
+    if not match:
+        return None
+    rows = re.findall(r'"([^"]*)"', match.group(1))
+    return [[float(value) for value in row.split(',')] for row in rows]
+
+
+def holding_resistance(path):
+    """Effective resistance in kohm of every output pin, by cell: the slope of the
+    delay over load at the smallest input slew, over ln 2, the weaker of rise and fall."""
+    text = open(path).read()
+    text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+    resistance = {}
+    for kind, cell, cell_body in liberty_blocks(text):
+        if kind != 'cell':
+            continue
+        for pin_kind, pin, pin_body in liberty_blocks(cell_body):
+            if pin_kind != 'pin' or not re.search(r'direction\s*:\s*"?output', pin_body):
+                continue
+            worst = 0.0
+            for table_kind, _, table in liberty_blocks(pin_body):
+                if table_kind not in ('cell_rise', 'cell_fall'):
+                    continue
+                loads = numbers(table, 'index_2')
+                values = numbers(table, 'values')
+                if not loads or not values or len(loads[0]) < 2:
+                    continue
+                slope = (values[0][1] - values[0][0]) / (loads[0][1] - loads[0][0])
+                worst = max(worst, slope / math.log(2))
+            if worst > 0:
+                resistance[(cell, pin)] = worst
+    if not resistance:
+        raise Failure(f'no output drive tables in {path}')
+    return resistance
+
+
+def read_table(path):
+    header, victims, aggressors = {}, [], defaultdict(list)
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f'cannot read {path}: {error}')
+    for number, line in enumerate(lines, 1):
+        fields = line.split('\t')
+        if fields[0] == 'H' and len(fields) >= 3:
+            header[fields[1]] = fields[2:]
+        elif fields[0] == 'V' and len(fields) == 13:
+            victims.append(dict(zip(
+                ('class', 'net', 'driver', 'cell', 'pin', 'load', 'wire', 'coupled', 'unnamed', 'delay', 'layers', 'root'),
+                fields[1:])))
+        elif fields[0] == 'A' and len(fields) == 8:
+            aggressors[fields[1]].append(dict(zip(('net', 'cc', 'slew', 'cell', 'run', 'layer'), fields[2:])))
+        else:
+            raise Failure(f'{path}:{number}: unparsed line: {line}')
+    for key in ('level', 'parasitics', 'design', 'port_driver'):
+        if key not in header:
+            raise Failure(f'{path} has no {key} line')
+    if float(header['design'][1]) <= 0:
+        raise Failure(f'{path}: the parasitics hold no couplings')
+    if not victims:
+        raise Failure(f'{path} lists no victim nets')
+    return header, victims, aggressors
+
+
+def peak(victim, couplings, resistance, port_driver, ramp_share, roots):
+    """Peak of the glitch as a share of the supply, and each aggressor's part.
+    Reset, clock and scan enable nets of one root switch only with the victim, so they put no
+    glitch on it while it is quiet."""
+    if victim['cell'] == 'port':
+        if not port_driver:
+            raise Failure(f"{victim['class']} net {victim['net']} is driven by a port without a driving cell")
+        key = tuple(port_driver)
+    else:
+        key = (victim['cell'], victim['pin'])
+    if key not in resistance:
+        raise Failure(f"{victim['class']} net {victim['net']}: no drive table for {key[0]} {key[1]}")
+    load = float(victim['load'])
+    if load <= 0:
+        raise Failure(f"{victim['class']} net {victim['net']} has no load")
+
+    # kohm x fF = ps; the wire's own delay is added to the driver's time constant
+    tau = resistance[key] * load
+    if victim['delay'] != '-':
+        tau += float(victim['delay']) * 1000.0 / math.log(2)
+    parts = []
+    for aggressor in couplings:
+        share = float(aggressor['cc']) / load
+        if aggressor['slew'] == 'quiet':
+            continue
+        if victim['class'] in ('reset', 'clock', 'scan_enable') and roots.get((victim['class'], aggressor['net'])) == victim['root']:
+            continue
+        if aggressor['slew'] == '-' or victim['delay'] == '-':
+            factor = 1.0
+        else:
+            ramp = float(aggressor['slew']) * 1000.0 / ramp_share
+            factor = tau / ramp * (1.0 - math.exp(-ramp / tau))
+        parts.append((share * factor, aggressor))
+    parts.sort(key=lambda part: -part[0])
+    return sum(part[0] for part in parts), parts, resistance[key], tau
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--table', required=True)
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--margin', type=float, required=True)
+    parser.add_argument('--ramp-share', type=float, default=0.6,
+                        help="share of the swing between the library's slew thresholds")
+    parser.add_argument('--classes', required=True, help='classes that must have nets, comma separated')
+    parser.add_argument('--estimates', help='lines of net and peak (share of the supply) that the layout tool '
+                        'gave itself; the larger of its figure and the bound is reported')
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--nets', required=True)
+    arguments = parser.parse_args()
+
+    try:
+        header, victims, aggressors = read_table(arguments.table)
+        resistance = holding_resistance(arguments.liberty)
+        roots = {(victim['class'], victim['net']): victim['root'] for victim in victims}
+        results = []
+        for victim in victims:
+            noise, parts, drive, tau = peak(victim, aggressors[victim['net']], resistance,
+                                            header['port_driver'][0].split(), arguments.ramp_share, roots)
+            victim['bound'] = noise
+            results.append((victim, noise, parts, drive, tau))
+        estimates = {}
+        if arguments.estimates:
+            for line in open(arguments.estimates):
+                fields = line.split()
+                if len(fields) != 2:
+                    raise Failure(f'{arguments.estimates}: unparsed line: {line.strip()}')
+                estimates[fields[0]] = float(fields[1])
+        named = set()
+        for index, (victim, noise, parts, drive, tau) in enumerate(results):
+            if victim['net'] in estimates:
+                named.add(victim['net'])
+                victim['estimate'] = estimates[victim['net']]
+                results[index] = (victim, max(noise, estimates[victim['net']]), parts, drive, tau)
+        for net in set(estimates) - named:
+            raise Failure(f'the layout tool names {net}, which is in no class')
+        found = {victim['class'] for victim in victims}
+        for name in arguments.classes.split(','):
+            if name not in found:
+                raise Failure(f'no {name} nets in {arguments.table}')
+    except Failure as error:
+        print(f'FAIL noise: {error}')
+        return 1
+
+    level = header['level'][0]
+    by_class = defaultdict(list)
+    for result in results:
+        by_class[result[0]['class']].append(result)
+
+    with open(arguments.nets, 'w') as nets:
+        nets.write('class\tnet\tnoise\tbound\tdriver\tcell\tR_kohm\ttau_ps\tload_fF\tcoupled_fF\twire_um\n')
+        for victim, noise, parts, drive, tau in sorted(results, key=lambda result: -result[1]):
+            nets.write(f"{victim['class']}\t{victim['net']}\t{noise:.3f}\t{victim['bound']:.3f}\t{victim['driver']}\t{victim['cell']}\t"
+                       f"{drive:.3f}\t{tau:.1f}\t{float(victim['load']):.1f}\t{victim['coupled']}\t{victim['layers']}\n")
+
+    lines = [f'noise: {level}, margin {arguments.margin:.2f} of the supply',
+             f"noise: parasitics {header['parasitics'][0]}",
+             f"noise: design wire {float(header['design'][0]):.0f} fF, coupled {float(header['design'][1]):.0f} fF",
+             '',
+             f"{'class':<12} {'nets':>5} {'untimed':>7} {'worst':>6}  {'worst net':<36} {'over':>4}"]
+    over = []
+    for name in sorted(by_class):
+        entries = sorted(by_class[name], key=lambda result: -result[1])
+        untimed = sum(1 for entry in entries if entry[0]['delay'] == '-')
+        failing = [entry for entry in entries if entry[1] > arguments.margin]
+        over.extend(failing)
+        lines.append(f"{name:<12} {len(entries):>5} {untimed:>7} {entries[0][1]:>6.3f}  "
+                     f"{entries[0][0]['net']:<36} {len(failing):>4}")
+    lines.append('')
+    if over:
+        lines.append(f'over margin: {len(over)} nets')
+        for victim, noise, parts, drive, tau in over:
+            if 'estimate' in victim:
+                lines.append(f"over {victim['class']} {victim['net']} {victim['estimate']:.3f} by the layout tool's own estimate")
+            lines.append(f"over {victim['class']} {victim['net']} bound {victim['bound']:.3f}: driver {victim['driver']} "
+                         f"{victim['cell']} ({drive * 1000:.0f} ohm), tau {tau:.0f} ps, load {float(victim['load']):.1f} fF, "
+                         f"coupled {float(victim['coupled']):.1f} fF, wire {victim['layers']}")
+            for share, aggressor in parts[:4]:
+                lines.append(f"over     {aggressor['net']} {float(aggressor['cc']):.2f} fF slew {aggressor['slew']} "
+                             f"({aggressor['cell']}), parallel {aggressor['run']} um on {aggressor['layer']}: {share:.3f}")
+    else:
+        lines.append('over margin: none')
+    text = '\n'.join(lines) + '\n'
+    open(arguments.report, 'w').write(text)
+    print(text, end='')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
