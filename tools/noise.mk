@@ -1,0 +1,49 @@
+# crosstalk noise on the quiet nets of both levels' final layouts, by the
+# router's extraction with pairs and its own estimate, at the fast corner
+NOISE_DIR := build/noise
+NOISE_MARGIN ?= 0.30
+NOISE_SPEF ?=
+NOISE_THREADS ?= 2
+noise_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
+noise_fast_libs = $(call cell_lib,fast_1p32V_m40C) $(call sram_lib,fast_1p32V_m40C)
+
+.PHONY: noise noise-slice noise-top noise-negative
+noise: noise-slice noise-top
+
+# $(call noise_run,level,def,lefs,libs,sdc,classes)
+define noise_run
+	mkdir -p $(NOISE_DIR)
+	rm -f $(NOISE_DIR)/$(1).tsv $(NOISE_DIR)/$(1).rpt $(NOISE_DIR)/$(1)_estimate.txt $(NOISE_DIR)/$(1).log
+	env NOISE_LEVEL=$(1) NOISE_DEF=$(strip $(2)) NOISE_LEFS="$(strip $(3))" NOISE_LIBS="$(strip $(4))" NOISE_SDC=$(strip $(5)) \
+	    NOISE_SPEF=$(NOISE_SPEF) NOISE_RULES=$(noise_platform)/rcx_patterns.rules NOISE_RC_TCL=$(noise_platform)/setRC.tcl \
+	    NOISE_DUMP=$(NOISE_DIR)/$(1).tsv NOISE_THREADS=$(NOISE_THREADS) \
+	    laypnr -threads $(NOISE_THREADS) -no_splash -exit -log $(NOISE_DIR)/$(1).log tools/noise.tcl > /dev/null \
+	    || { grep -h '^FAIL\|^\[ERROR' $(NOISE_DIR)/$(1).log || tail -5 $(NOISE_DIR)/$(1).log; exit 1; }
+	sed -n 's/.*RSZ-9971.*: \([^ ]*\) may move by \([0-9.]*\) of the supply.*/\1 \2/p' $(NOISE_DIR)/$(1).log \
+	    > $(NOISE_DIR)/$(1)_estimate.txt
+	python3 flow/noise_report.py --table $(NOISE_DIR)/$(1).tsv --liberty $(call cell_lib,fast_1p32V_m40C) \
+	    --margin $(NOISE_MARGIN) --classes $(strip $(6)) --estimates $(NOISE_DIR)/$(1)_estimate.txt \
+	    --report $(NOISE_DIR)/$(1).rpt --nets $(NOISE_DIR)/$(1)_nets.tsv | sed -n '1,/^over margin/p'
+	grep -h 'RSZ-997[01]' $(NOISE_DIR)/$(1).log | sed 's/^/router estimate: /' | tee -a $(NOISE_DIR)/$(1).rpt
+endef
+
+noise-slice:
+	$(call noise_run,slice,$(SLICE_PD_DIR)/final.def,$(VIEW_TECH_LEF) $(VIEW_CELL_LEF) $(VIEW_SRAM_LEF),$(noise_fast_libs),\
+	    constraints/hdm_slice_func.sdc,reset$(tools_comma)clock$(tools_comma)scan_enable)
+
+noise-top:
+	$(call noise_run,top,$(TOP_PD_DIR)/final.def,$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SLICE_LEF),\
+	    $(noise_fast_libs) $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib,constraints/hdm_top_func.sdc,\
+	    reset$(tools_comma)clock$(tools_comma)scan_enable$(tools_comma)clamp$(tools_comma)power_good$(tools_comma)gate_output)
+
+# the check must stop on parasitics without couplings and on a missing layout
+noise-negative:
+	mkdir -p $(NOISE_DIR)/negative
+	awk '/^\*CAP/ {c = 1} /^\*RES/ {c = 0} !(c && NF == 4)' $(SLICE_PD_DIR)/final_fast.spef > $(NOISE_DIR)/negative/no_couplings.spef
+	! $(MAKE) --no-print-directory noise-slice NOISE_DIR=$(NOISE_DIR)/negative \
+	    NOISE_SPEF=$(NOISE_DIR)/negative/no_couplings.spef > $(NOISE_DIR)/negative/no_couplings.out 2>&1
+	grep -q 'FAIL noise: the parasitics hold no couplings' $(NOISE_DIR)/negative/no_couplings.out
+	! $(MAKE) --no-print-directory noise-slice NOISE_DIR=$(NOISE_DIR)/negative SLICE_PD_DIR=$(NOISE_DIR)/negative/none \
+	    > $(NOISE_DIR)/negative/no_layout.out 2>&1
+	grep -q 'FAIL noise: cannot read' $(NOISE_DIR)/negative/no_layout.out
+	@echo "noise-negative: both bad inputs failed"
