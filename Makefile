@@ -29,6 +29,7 @@ include flow/handoff.mk
 include flow/library_only.mk
 include flow/views.mk
 include flow/eco_trial/eco.mk
+include tools/noise.mk
 
 # reference model against the direct inverse
 model-check:
