@@ -47,3 +47,17 @@ noise-negative:
 	    > $(NOISE_DIR)/negative/no_layout.out 2>&1
 	grep -q 'FAIL noise: cannot read' $(NOISE_DIR)/negative/no_layout.out
 	@echo "noise-negative: both bad inputs failed"
+
+# the spacing rule tried on a copy of the slice's final database; the noise
+# check then reads the result as a slice layout of its own
+NOISE_TRIAL_NETS ?= reset_tree_1_442900
+noise-trial:
+	rm -rf $(NOISE_DIR)/trial && mkdir -p $(NOISE_DIR)/trial
+	cp $(SLICE_PD_DIR)/6_final.odb $(NOISE_DIR)/trial/start.odb
+	$(slice_env) NOISE_TRIAL_ODB=$(NOISE_DIR)/trial/start.odb \
+	    NOISE_TRIAL_OUT=$(NOISE_DIR)/trial NOISE_TRIAL_NETS="$(NOISE_TRIAL_NETS)" \
+	    NOISE_TRIAL_RULES=$(slice_platform)/rcx_patterns.rules \
+	    laypnr -threads $(NOISE_THREADS) -no_splash -exit -log $(NOISE_DIR)/trial/trial.log tools/noise_trial.tcl > /dev/null \
+	    || { tail -20 $(NOISE_DIR)/trial/trial.log; exit 1; }
+	grep -h '^trial\|overflow\|Number of violations' $(NOISE_DIR)/trial/trial.log | tail -4
+	$(MAKE) --no-print-directory noise-slice SLICE_PD_DIR=$(NOISE_DIR)/trial NOISE_DIR=$(NOISE_DIR)/trial
