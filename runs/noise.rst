@@ -1,0 +1,264 @@
+Crosstalk noise on quiet nets
+=============================
+
+A glitch on an asynchronous reset, a clock, a scan enable or a clamp enable
+changes state mid-frame, so these nets are checked for the peak that switching
+neighbours can put on them while they are quiet. The sign-off command has no
+noise check. ``make noise`` runs the check on both levels' final layouts
+(``make noise-slice``, ``make noise-top``) and writes its reports to
+``build/noise``. Every figure below comes from the release 1.3 layouts, on a
+copy of the clean build of commit 4c25751, with the check of this branch.
+
+Method
+------
+
+Each level's final DEF is read with the fast-corner Liberty
+(fast_1p32V_m40C), the functional constraints with the propagated clock, and
+the router's own extraction with couplings listed by pairs. The case analysis
+of the mode is taken off, so that ``scan_en`` and ``test_mode`` count as
+switching aggressors too. The victim classes are found by structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+   * - reset
+     - Backward from every ``RESET_B`` and ``SET_B`` pin (and at the top every
+       slice's ``rst_n`` pin) through combinational cells, up to register
+       outputs and ports. Spare cells are left out, since they are tied off.
+   * - clock
+     - Forward from each clock's source port through buffers, inverters,
+       clock gates and mux data inputs.
+   * - scan_enable
+     - Forward from ``scan_en`` through buffers and inverters (at the top
+       also through the AND with ``scan_release``).
+   * - clamp (top)
+     - Backward from the ``B`` pin of every ``u_clamp*`` AND cell.
+   * - power_good (top)
+     - Forward from ``pwr_good`` through combinational cells to the first
+       register pin.
+   * - gate_output (top)
+     - Backward from the ``gate_pulse`` port to its register.
+
+For each victim net the peak is bounded by a lumped model. The victim is held
+by its driver, whose resistance *R* is the slope of the Liberty delay table
+over load at the smallest input slew divided by ln 2, the weaker of rise and
+fall. This switching resistance is higher than that of a transistor holding a
+quiet node, so the bound leans to the safe side. Input ports are held by the
+constraints' driving cell (``sg13g2_buf_4``). The time constant is
+``tau = R * C + T / ln 2``, where *C* is the net's wire and pin capacitance
+and *T* the slowest wire delay from the driver to a load at the fast corner,
+so that the far end of a long wire is held less well than its driver. Each
+aggressor is a ramp over its fastest slew at its driver (the library's 20-80%
+slew over 0.6), and gives
+``(Cc / C) * (tau / t) * (1 - exp(-t / tau))``. This tends to the
+charge-sharing ratio ``Cc / C`` for a fast edge. All aggressors are taken to
+switch together, in the same direction and aligned at their peaks, and their
+parts are added. Couplings to shapes without a net (fill, obstructions) count
+as ground. An aggressor in the same class and behind the same root buffer
+chain as the victim switches only with it, so it is not counted (for example
+two branches of the slice's reset tree). A victim that the timer does not
+reach (no arrival, such as the asynchronous inputs at the top) takes the
+charge-sharing ratio itself.
+
+Where the repair gives its own estimate, the larger figure is reported. The
+check holds every victim net fixed and runs the placement repair once in a
+trial that is taken back. The repair then names the worst net ahead of set
+and reset pins that it cannot cure, with its peak as a share of the supply.
+
+Margin
+------
+
+The margin is 0.30 of the supply for every class. The kit's Liberty has no
+noise data, so the margin is derived from the receivers' switching threshold.
+The library measures delays at 50% of the supply, and a static CMOS input
+switches near half the supply at the fast corner. The glitches found here
+last about one to a few victim time constants (100 to 500 ps), longer than a
+gate delay at the fast corner, so no credit is taken for filtering by the
+receiver. From the 0.5 threshold, 0.1 is kept for the supply droop that the
+decap allows (120 mV of 1.2 V) and 0.1 for the error of the lumped model and
+of the extraction. A net over the margin is listed with its cause and does
+not fail the build.
+
+The check fails where it cannot run: a missing DEF, LEF, Liberty or SDC file,
+parasitics without couplings, a victim net without coupling data or load, a
+driver without a drive table, an unparsed line of the table or of the
+couplings, or a class without nets. ``make noise-negative`` shows the first
+and the most common of these. It deletes the couplings from the slice's
+``final_fast.spef`` and runs the check on that SPEF, and it runs the check
+on a slice folder without a layout. Both runs must fail with their own
+message::
+
+    FAIL noise: the parasitics hold no couplings (build/noise/negative/no_couplings.spef)
+    FAIL noise: cannot read build/noise/negative/none/final.def
+
+Results on the release 1.3 layouts
+----------------------------------
+
+``make noise`` took 9 s for the slice and 11 s for the top at 2 threads. The
+router's extraction with pairs puts 113 of the slice's 166 pF of wire in
+couplings and 179 of the top's 249 pF.
+
+.. list-table:: Worst peak per class, as a share of the supply (margin 0.30)
+   :header-rows: 1
+
+   * - Level and class
+     - Nets
+     - Worst
+     - Worst net
+     - Over margin
+   * - slice, clock
+     - 452
+     - 0.211
+     - ``clknet_leaf_8_clock_tap_bank1``
+     - 0
+   * - slice, reset
+     - 348
+     - 0.660 (repair's estimate; bound 0.124)
+     - ``reset_tree_1_442900``
+     - 1
+   * - slice, scan_enable
+     - 495
+     - 0.396
+     - ``net919``
+     - 22
+   * - top, clock
+     - 898
+     - 0.349
+     - ``clknet_0__00198_``
+     - 1
+   * - top, reset
+     - 787 (43 untimed)
+     - 0.909
+     - ``net17157``
+     - 33
+   * - top, scan_enable
+     - 741
+     - 0.413
+     - ``net14873``
+     - 6
+   * - top, clamp
+     - 53
+     - 0.697
+     - ``net14601``
+     - 24
+   * - top, power_good
+     - 8 (5 untimed)
+     - 0.854
+     - ``net13907``
+     - 6
+   * - top, gate_output
+     - 5
+     - 0.613
+     - ``net14222``
+     - 4
+
+The same check on the flow's own parasitics (``make noise
+NOISE_SPEF=build/hdm_slice/final_fast.spef`` and the top's file, results in
+``build/noise/spef``) lists 2 nets at the slice and 22 at the top, because
+that extraction keeps only about a third of the couplings (40 of 143 pF at the
+slice). The report of the router's extraction is the one that counts.
+
+Causes and fixes
+----------------
+
+Slice reset, ``reset_tree_1_442900``. The repair reports::
+
+    [WARNING RSZ-9971] Switching neighbours could flip 1 net(s) ahead of set or reset pins: reset_tree_1_442900 may move by 0.66 of the supply. Stronger drivers, buffers or space for the wires cure it.
+
+The net joins one ``sg13g2_buf_16`` to one ``sg13g2_buf_8``, 595 um apart,
+but is routed over 1,336 um (523 um on Metal4 and 813 um on Metal5), more
+than twice the tree builder's wire limit of 600 um. Of its 145 fF, 68 fF are
+couplings, the largest to ``net1561`` (10.5 fF, 255 um parallel on Metal4)
+and ``net1049`` (10.2 fF, 246 um on Metal4). The lumped bound is 0.124, so the
+repair's figure rests on its own model of the far end, which the check cannot
+reproduce. Its driver is already the largest buffer. A spacing rule alone was
+tried and did not help (below). The fix it calls for is a shorter route or a
+repeater: the builder's estimate should hold on the routed net, for example
+with a length limit on the tree's nets ahead of global routing.
+
+Slice scan enable, 22 nets. Every one is driven by a repair buffer
+(``rebuffer*``, ``fanout*``) of size 1 or 2 (10 ``sg13g2_buf_1``, 9
+``sg13g2_inv_1``, 2 ``sg13g2_inv_2``), whose 1.4 to 2.7 kohm hold 40 to 170 fF
+of wire, mostly on Metal5. For example ``net919`` (0.396, 136 fF with 85 fF
+coupled) is driven by ``rebuffer923`` (``sg13g2_inv_1``). The fix is a
+stronger driver on those nets alone (``sg13g2_buf_4`` or ``sg13g2_inv_4``).
+
+Top, 74 nets. Most are driven by the repair's ``load_slew`` buffers of size 1
+or 2 over long wires (23 of the reset nets, 10 of the clamp nets, 6 scan
+enable, 3 gate output and 3 power good). ``net14601`` into the clamps of one
+slice (0.697) has 171 fF, of which 153 fF coupled, over 709 um of Metal5,
+driven by ``load_slew14606`` (``sg13g2_buf_1``, 2.7 kohm). These call for
+stronger drivers. Another 33 of the 74 nets are not reached by the timer
+(behind ``rst_n``, ``hresetn`` and ``pwr_good``) and take the charge-sharing
+ratio. ``net17157`` (0.909) is one of them, driven by a ``sg13g2_buf_8`` with
+a time constant of 12 ps, for which the ramp model would give a small
+fraction of that. Their listing is pessimistic. The clock net
+``clknet_0__00198_`` (0.349) is the root net of the tree on ``_00198_``, driven by a
+``sg13g2_buf_4`` over 905 um of Metal5, and calls for a larger root buffer.
+
+Spacing trial
+-------------
+
+``flow/common/noise_rules.tcl`` holds ``noise_spacing_rule NETS``, which gives
+the named nets a rule of double spacing on Metal2 to Metal5, and
+``noise_stronger_drivers NETS MASTERS``, which swaps their drivers for larger
+cells. Neither is called by a stage. ``make noise-trial`` (15 s) gives the
+spacing rule to ``reset_tree_1_442900`` on a copy of the slice's
+``6_final.odb``, reroutes that net in one incremental session and runs the
+check on the result (``build/noise/trial``). Slack is read on the router's
+extraction on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reset_tree_1_442900``
+     - Before (1.3)
+     - After the spacing rule
+   * - Repair's estimate
+     - 0.66
+     - 0.69
+   * - Lumped bound
+     - 0.124
+     - 0.134
+   * - Couplings
+     - 67.9 fF
+     - 67.4 fF
+   * - Net wire
+     - 1,336.0 um
+     - 1,355.6 um (353 um moved to Metal2)
+   * - Design wire
+     - 1,165,226 um
+     - 1,165,246 um
+   * - Setup, hold (worst)
+     - 0.984, 0.099 ns
+     - 0.984, 0.099 ns
+   * - Detailed-route violations
+     -
+     - 0
+
+The rule costs 20 um and no slack, but it does not lower the net's coupling:
+the router moved part of the net to Metal2 beside other neighbours. Spacing
+is therefore not the cure for this net. Where a stage should take the
+drivers' fix, ``noise_stronger_drivers`` belongs in the repair on extracted
+parasitics, ahead of its legalization, with the nets that the report lists.
+
+Unchecked and open
+------------------
+
+* The receivers' switching threshold was not measured by circuit simulation.
+  The margin rests on the library's 50% threshold and the allowances above.
+* The repair's estimate names only the worst net it cannot cure, so it covers
+  one net of the slice's reset class and none at the top. The lumped bound
+  is far below it on that net, and the cause of the difference is not known.
+* The lumped bound does not follow the victim's resistance along the wire, so
+  a far segment with a higher local share of coupling can see more than the
+  bound. The wire-delay term offsets this only in part.
+* 43 reset and 5 power-good nets at the top are untimed and take the
+  charge-sharing ratio, so 33 of the 74 listed nets may be false alarms.
+* Timing windows are not used: every aggressor may switch at any time.
+* Stronger drivers were not tried on a layout. Their cost in area, placement
+  and the slice's full pin channels is not known.
+* Overflow of the trial's incremental global route was not read: the route
+  printed no overflow figure.
