@@ -30,6 +30,7 @@ include flow/library_only.mk
 include flow/views.mk
 include flow/eco_trial/eco.mk
 include flow/correlation.mk
+include tools/noise.mk
 
 # reference model against the direct inverse
 model-check:
