@@ -135,6 +135,26 @@ def peak(victim, couplings, resistance, port_driver, ramp_share, roots):
     return sum(part[0] for part in parts), parts, resistance[key], tau
 
 
+def stronger_driver(victim, couplings, resistance, port_driver, ramp_share, roots, target, dont_use):
+    """The smallest larger size of the victim's driver that brings its bound under the target,
+    or the largest size if none does, with the bound that it gives; None where no larger size helps."""
+    match = re.match(r'^(.*)_(\d+)$', victim['cell'])
+    if victim['cell'] == 'port' or not match:
+        return None
+    family, size = match.group(1), int(match.group(2))
+    sizes = sorted(int(cell.rsplit('_', 1)[1]) for cell, pin in resistance
+                   if pin == victim['pin'] and cell.rsplit('_', 1)[0] == family and cell.rsplit('_', 1)[1].isdigit()
+                   and int(cell.rsplit('_', 1)[1]) > size and cell not in dont_use)
+    best = None
+    for candidate in sizes:
+        cell = f'{family}_{candidate}'
+        noise = peak(dict(victim, cell=cell), couplings, resistance, port_driver, ramp_share, roots)[0]
+        best = (cell, noise)
+        if noise <= target:
+            break
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--table', required=True)
@@ -145,6 +165,9 @@ def main():
     parser.add_argument('--classes', required=True, help='classes that must have nets, comma separated')
     parser.add_argument('--estimates', help='lines of net and peak (share of the supply) that the layout tool '
                         'gave itself; the larger of its figure and the bound is reported')
+    parser.add_argument('--fixes', help='file of drivers to upsize: net, instance, cell, new cell, bound before and after')
+    parser.add_argument('--fix-target', type=float, default=0.8, help='share of the margin that a stronger driver aims for')
+    parser.add_argument('--dont-use', default='', help='cells that a fix may not take, space separated')
     parser.add_argument('--report', required=True)
     parser.add_argument('--nets', required=True)
     arguments = parser.parse_args()
@@ -183,6 +206,25 @@ def main():
         return 1
 
     level = header['level'][0]
+    fixes = {}
+    for victim, noise, parts, drive, tau in results:
+        if victim['bound'] <= arguments.margin:
+            continue
+        fix = stronger_driver(victim, aggressors[victim['net']], resistance, header['port_driver'][0].split(),
+                              arguments.ramp_share, roots, arguments.margin * arguments.fix_target,
+                              set(arguments.dont_use.split()))
+        if fix and fix[1] < victim['bound']:
+            fixes[victim['net']] = fix
+    if arguments.fixes:
+        with open(arguments.fixes, 'w') as out:
+            written = set()
+            for victim, noise, parts, drive, tau in results:
+                if victim['net'] not in fixes or victim['net'] in written:
+                    continue
+                written.add(victim['net'])
+                cell, after = fixes[victim['net']]
+                out.write(f"{victim['net']}\t{victim['driver'].rsplit('/', 1)[0]}\t{victim['cell']}\t{cell}\t"
+                          f"{victim['bound']:.3f}\t{after:.3f}\n")
     by_class = defaultdict(list)
     for result in results:
         by_class[result[0]['class']].append(result)
@@ -215,6 +257,12 @@ def main():
             lines.append(f"over {victim['class']} {victim['net']} bound {victim['bound']:.3f}: driver {victim['driver']} "
                          f"{victim['cell']} ({drive * 1000:.0f} ohm), tau {tau:.0f} ps, load {float(victim['load']):.1f} fF, "
                          f"coupled {float(victim['coupled']):.1f} fF, wire {victim['layers']}")
+            if victim['net'] in fixes:
+                cell, after = fixes[victim['net']]
+                verdict = 'cures it' if after <= arguments.margin else 'is not enough, spacing or another layer is needed'
+                lines.append(f"over     fix: {cell} gives {after:.3f}, which {verdict}")
+            else:
+                lines.append("over     fix: no stronger driver helps, spacing or another layer is needed")
             for share, aggressor in parts[:4]:
                 lines.append(f"over     {aggressor['net']} {float(aggressor['cc']):.2f} fF slew {aggressor['slew']} "
                              f"({aggressor['cell']}), parallel {aggressor['run']} um on {aggressor['layer']}: {share:.3f}")

@@ -35,6 +35,14 @@ foreach port [get_ports *] {
 }
 set_propagated_clock [all_clocks]
 
+# Inputs without a budget (the asynchronous ones) get an arrival too, so that
+# the wire delay and slews of every net behind them are timed. Without it
+# their nets fell back to the plain charge-sharing ratio.
+# The hold false paths from the asynchronous inputs drop their early
+# arrivals, which the glitch's time constant needs, so they go as well.
+set_input_delay 0 -clock [lindex [all_clocks] 0] -add_delay [all_inputs -no_clocks]
+unset_path_exceptions -hold -from [all_inputs -no_clocks]
+
 # the driving cell that the constraints give every input, in the SDC or a file it sources
 set port_driver ""
 set sdc_files [list $::env(NOISE_SDC)]

@@ -37,3 +37,34 @@ proc noise_stronger_drivers {nets masters} {
         }
     }
 }
+
+# Drivers of quiet nets that the noise check of the routed layout found over
+# their margin, each upsized to the size that the check names (lines of net,
+# instance, cell, new cell). They are kept from later sizing, which would
+# otherwise take them back for area.
+proc noise_apply_fixes {path} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set file [open $path]
+    set count 0
+    foreach line [split [read $file] "\n"] {
+        if {$line eq ""} continue
+        lassign [split $line "\t"] net name cell stronger
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "noise_apply_fixes: no instance $name"
+        }
+        if {[[$inst getMaster] getName] ne $cell} {
+            error "noise_apply_fixes: $name is [[$inst getMaster] getName], not $cell"
+        }
+        set master [$db findMaster $stronger]
+        if {$master eq "NULL"} {
+            error "noise_apply_fixes: no cell $stronger"
+        }
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+        incr count
+    }
+    close $file
+    puts "noise: $count drivers upsized"
+}

@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/extract.tcl
 source flow/common/decap.tcl
 source flow/slice/banks.tcl
+source flow/common/noise_rules.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
@@ -20,6 +21,7 @@ report_worst_slack -min -digits 3
 
 # edits, rerouted at the end of the incremental session
 global_route -start_incremental
+noise_apply_fixes $::env(NOISE_FIXES)
 
 # the outer banks' pin channels are full, so some leaves of their trees are
 # legalized into the side margins, up to 400 um from their registers. Their

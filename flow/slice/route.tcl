@@ -20,3 +20,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $results/5_3_fill.odb
+write_def $results/5_3_fill.def

@@ -2,6 +2,7 @@ set stage_input 5_2_route.odb
 source flow/top/open.tcl
 source flow/common/extract.tcl
 source flow/common/decap.tcl
+source flow/common/noise_rules.tcl
 set ::clock_tree_built 1
 read_modes
 set_mode layout
@@ -31,6 +32,7 @@ read_extracted $::env(TOP_OUT)/eco_before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
+noise_apply_fixes $::env(NOISE_FIXES)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
