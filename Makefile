@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/slice/slice.mk
 include flow/slice/reset.mk
 include flow/top/top.mk
+include tools/crosstalk.mk
 include flow/antenna.mk
 include flow/decap.mk
 include tests/slice/slice_tests.mk
