@@ -36,7 +36,7 @@ crosstalk_session = env $(5) CROSSTALK_MODE=$(2) CROSSTALK_CORNER=$(3) CROSSTALK
     laypnr -threads $(CROSSTALK_THREADS) -no_splash -exit -log $(1)/$(2)_$(3)_$(4).log tools/crosstalk.tcl > /dev/null
 
 # $(call crosstalk_pair,folder,mode,corner,environment): with crosstalk, its paths without, and the net deltas
-crosstalk_pair = { $(call crosstalk_session,$(1),$(2),$(3),1,$(4)) \
+crosstalk_pair = echo "crosstalk: $(1) $(2) $(3)"; { $(call crosstalk_session,$(1),$(2),$(3),1,$(4)) \
     && python3 flow/crosstalk_paths.py through $(1)/$(2)_$(3)_1_paths.rpt > $(1)/$(2)_$(3)_same.tcl \
     && $(call crosstalk_session,$(1),$(2),$(3),0,$(4)) \
     && python3 flow/crosstalk_paths.py compare $(1)/$(2)_$(3)_1_paths.rpt $(1)/$(2)_$(3)_0_paths.rpt \
@@ -45,7 +45,7 @@ crosstalk_pair = { $(call crosstalk_session,$(1),$(2),$(3),1,$(4)) \
 # $(call crosstalk_level,folder,level,modes,environment of corner and mode)
 define crosstalk_level
 	rm -rf $(1) && mkdir -p $(1)
-	$(foreach mode,$(3),$(foreach corner,slow fast,$(call crosstalk_pair,$(1),$(mode),$(corner),$(call $(4),$(corner),$(mode)))))
+	@$(foreach mode,$(3),$(foreach corner,slow fast,$(call crosstalk_pair,$(1),$(mode),$(corner),$(call $(4),$(corner),$(mode)))))
 	python3 flow/crosstalk_paths.py summary $(1) $(2) $(3)
 endef
 
