@@ -243,11 +243,21 @@ empty``) and the summary then failed on every session without a result. The
 period is a make variable (``CROSSTALK_NEGATIVE_PERIOD``). The top's own
 1.3 result is a real failure of the same kind.
 
-The session also fails where the coupling summary is missing, where any net
-lacks listed couplings or no coupling capacitance was read, and where a path
-of the session with crosstalk is not found without it. The summary fails on a
-missing or unreadable report, log or delta file. These other branches were
-not provoked one by one.
+A copy of the slice's slow parasitics with every coupling turned into
+ground capacitance was also run by hand (``make crosstalk-negative-run
+CROSSTALK_NEGATIVE=grounded crosstalk_negative_spef=FOLDER/``). The session
+failed with ``no coupling capacitance read``. The router's summary still
+counted all 9,741 nets as listed, so the per-net count alone would have
+passed that file.
+
+The check cannot demand couplings of every net. Sign-off's extractor grounds
+each coupling under its threshold, which leaves 774 of the slice's 9,741 nets
+and 1,760 of the top's 17,841 without any listed coupling. The session
+therefore fails only where the router lists fewer nets than it read, or where
+no coupling at all was read. It also fails where the coupling summary is
+missing and where a path of the session with crosstalk is not found without
+it, and the summary fails on a missing or unreadable report, log or delta
+file. These branches were not provoked one by one.
 
 Run time
 --------
@@ -268,4 +278,6 @@ Open
   missing from the lists.
 * Flat timing has no layout and reads a smaller term inside the slices than
   the slice's own session.
+* A net that should carry couplings but lost them is caught only when the
+  whole file has none, as described under Failing on purpose.
 * Noise (glitches on quiet nets) is not covered here.
