@@ -244,7 +244,8 @@ period is a make variable (``CROSSTALK_NEGATIVE_PERIOD``). The top's own
 1.3 result is a real failure of the same kind.
 
 A copy of the slice's slow parasitics with every coupling turned into
-ground capacitance was also run by hand (``make crosstalk-negative-run
+ground capacitance on its own net's node, written by a short script that is
+not in the repository, was also run by hand (``make crosstalk-negative-run
 CROSSTALK_NEGATIVE=grounded crosstalk_negative_spef=FOLDER/``). The session
 failed with ``no coupling capacitance read``. The router's summary still
 counted all 9,741 nets as listed, so the per-net count alone would have
