@@ -196,7 +196,7 @@ foreach clock [all_clocks] {
 }
 dict set classes reset [cone_backward $async_pins]
 dict set classes clock [cone_forward $clock_ports $clock_cells]
-if {$level eq "top"} {
+if {[string match top* $level]} {
     dict set classes scan_enable [cone_forward [list [port_net scan_en]] {^sg13g2_(buf|inv|dlygate|and2)}]
     dict set classes clamp [cone_backward [pin_nets {u_clamp*.u_and} B]]
     dict set classes power_good [cone_forward [list [port_net pwr_good]] ""]
