@@ -19,6 +19,7 @@ include flow/slice/reset.mk
 include flow/top/top.mk
 include flow/antenna.mk
 include flow/decap.mk
+include flow/em.mk
 include tests/slice/slice_tests.mk
 include tests/top/top_tests.mk
 include tests/mutants/mutants.mk
