@@ -1,0 +1,282 @@
+Current density of the supply grids
+===================================
+
+``make em`` (``em-slice`` and ``em-top``) holds every piece of both levels'
+supply grids to the kit's DC current limits, on the final layouts that
+``build/`` holds. The figures below are from the release 1.3 layouts of the
+clean build of commit 4c25751, with sign-off's power results of that build,
+from ``make -j 2 em`` on branch commit aa9b330 or later. Results are in
+``build/em/hdm_slice`` and ``build/em/hdm_top`` (``em.rpt``, ``em.json``,
+``clock.rpt``, the solver's log and its current files). Both levels took 2.5
+to 2.9 minutes in two runs, at 2 threads each and side by side.
+
+Method
+------
+
+OpenROAD's grid analysis (``analyze_power_grid -enable_em``) solves each rail
+in turn and writes the current of every resistor of the grid. The load is the
+instance power of sign-off's power run in the transform window
+(``build/signoff/hdm_*/power/instances.tsv``), scaled so that its sum is 1.25
+times the window's power in sign-off's report, as the IR case of the
+specification (Grid and IR drop) requires. Sign-off takes that power at the typical corner
+(typ_1p20V_25C), so the rails are solved at 1.2 V. The power table's sum
+equals the report's figure, so the scale is 1.2500 at both levels. Negative
+instance powers (one antenna diode in the slice, 58 cells at the top, a few
+pW each) are set to zero first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Window power
+     - At 1.25 times
+     - Current at 1.2 V
+   * - Slice
+     - 52.28 mW
+     - 65.35 mW
+     - 54.46 mA on ``VDD_SW`` and ``VSS``
+   * - Top, own cells
+     - 20.84 mW
+     - 26.05 mW
+     - 21.71 mA on ``VDD``
+   * - Top, four slices
+     - 4 x 52.28 mW
+     - 261.40 mW
+     - 217.84 mA on ``VDD_SW``
+   * - Top, all
+     - 229.97 mW
+     - 287.46 mW
+     - 239.55 mA on ``VSS``
+
+At the top the sources are the 16 TopMetal2 taps of the committed tap list,
+each a 10 um square on its strap. The slices are blocks at the top. Each gets
+the slice's window power, and the solver draws it from the block's supply pins,
+which are the slice's 8 um TopMetal1 straps. The slices' current therefore
+reaches the taps through the TopMetal2 straps over the slices and the 5 x 4
+TopVia2 arrays where they cross the slice's straps, and those arrays and the
+pin straps are checked at the top. In the slice's own analysis the same
+crossings are the sources (600 on ``VDD_SW`` and 640 on ``VSS``), read from
+the top's final layout and moved into the slice's frame, so ``em-slice`` needs
+the top's final DEF too.
+
+``flow/em/check.py`` matches every resistor to the layout. A wire piece takes
+the width, across its direction, of the widest grid shape (strap, ring,
+followpin or via enclosure) or macro pin that holds both its ends. A via
+piece belongs to the via array of its cut layer nearest its middle, within
+5 um, because the solver joins an array to the nearest nodes of its two
+layers. Pieces of one array are summed, and the sum is held to the per-cut
+limit times the array's cuts as the layout draws them. A Metal1 piece that
+lies on no grid shape runs inside a cell's own supply pin and is held to the
+narrow-line limit of 0.36 mA. Each tap's current is the sum over the pieces
+that leave its square, and it is held, conservatively, as if all of it flowed
+into one 10 um strap. The check fails where a piece or tap is over its limit,
+where a line of the solver's file is not read, a piece lies on no shape or
+no via array, a layer has no limit, an input is missing, or the sources' sum
+differs by more than 1% from the load's current.
+
+Limits
+------
+
+The limits are those of the SG13G2 process specification (section Maximum
+Current Densities), in ``flow/em/limits.csv``. The technology LEF's
+``DCCURRENTDENSITY`` for cut layers is not used, since LEF reads it per area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 1 mA/um, 0.36 mA up to 0.36 um wide
+   * - Metal2 to Metal5
+     - 2 mA/um, 0.6 mA up to 0.3 um wide
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA/um
+   * - Via1 to Via4, TopVia1, TopVia2
+     - 0.4, 1.4 and 10 mA a cut
+
+The kit gives these limits for 11 years at 105 C with under 0.01% failures,
+while the slow corner is 125 C. The kit gives no derating. By Black's
+equation with a current exponent of 2 and an activation energy of 0.7 to
+0.9 eV (common values for aluminium lines, assumed here, not the kit's), the
+same lifetime at 125 C allows 0.50 to 0.58 times the current. A use read
+against the kit's limit should therefore be doubled for continuous operation
+at 125 C. Every use below stays under 50%, so the grids hold at 125 C too.
+
+Results
+-------
+
+Worst use of the limit (current over limit) on the release 1.3 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, rail
+     - Metal1 rails
+     - Inside cell pins
+     - Via1 to Via4
+     - Metal4 macro pins, Metal5
+     - TopVia1
+     - TopMetal1
+     - TopVia2
+     - TopMetal2
+     - Taps
+   * - Slice ``VDD_SW``
+     - 20.8%
+     - 14.8%
+     - 4.8%
+     - 2.4%, 2.8%
+     - 1.4%
+     - 0.2%
+     -
+     -
+     -
+   * - Slice ``VSS``
+     - 14.5%
+     - 14.5%
+     - 3.0%
+     - 2.0%, 1.8%
+     - 0.9%
+     - 0.2%
+     -
+     -
+     -
+   * - Top ``VDD``
+     - 10.2%
+     - 9.5%
+     - 1.8%
+     -
+     - 1.3%
+     - 2.3%
+     - 2.5%
+     - 2.6%
+     - 4.5% (7.25 mA)
+   * - Top ``VDD_SW`` (slices only)
+     -
+     -
+     -
+     -
+     -
+     - 5.1%, slice pins 5.3%
+     - 5.4% (20 cuts)
+     - 13.6%
+     - 25.1% (40.2 mA)
+   * - Top ``VSS``
+     - 11.8%
+     - 12.6%
+     - 2.0%
+     -
+     - 1.4%
+     - 8.0%, slice pins 12.8%
+     - 10.5%
+     - 24.5%
+     - 45.1% (72.2 mA)
+
+Nothing exceeds its limit, so no grid change is needed. The highest use is
+the top's ``VSS`` tap over the middle slices, 72.2 mA, counted as if it all
+entered one strap. The strap piece beside it carries 39.2 mA (24.5%). In the
+slice the Metal1 followpins bind, at 0.092 mA on a 0.44 um rail (20.8%). The
+taps' currents add up to the loads' within 0.01%. The drops that the same runs
+report (slice 1.64 mV on ``VDD_SW``, top 2.30, 5.98 and 5.17 mV on ``VDD``,
+``VDD_SW`` and ``VSS``) are not sign-off's figures and are not used.
+
+::
+
+    build/em/hdm_top/em.rpt
+    pass top   VSS    grid      TopMetal2   24.48 %    39.1600 mA  at (3315.00, 1851.02)  width 10.00 um  (20782 pieces)
+    pass top   VSS    macro pin TopMetal1   12.83 %    15.4000 mA  at (2039.68, 1825.74)  width 8.00 um  (2560 pieces)
+    pass top   VSS    tap       TopMetal2   45.10 %    72.1640 mA  at (1994.96, 1851.02)  whole tap into one 10 um strap  (6 pieces)
+    build/em/hdm_slice/em.rpt
+    pass slice VDD_SW grid      Metal1      20.83 %     0.0917 mA  at (893.29, 427.14)  width 0.44 um  (259418 pieces)
+    pass slice VDD_SW grid      Via4         4.83 %     0.0965 mA  at (894.80, 427.14)  5 cuts  (6170 pieces)
+
+Clock trunks
+------------
+
+The trunk of each clock runs from its port along single-load buffers to the
+first net that branches. Each edge moves the net's charge C V within the
+driver's transition time t, taken as a triangle, and a period has two edges,
+so the RMS current is
+
+    I_rms = C V sqrt(8 f / (3 t))
+
+with C the net's pin and wire capacitance from the fast corner's parasitics,
+V = 1.32 V, f the clock's frequency and t the smaller of the rise and fall
+slews at the driver at the fast corner (fast_1p32V_m40C). The slew is the
+20 to 80% time, shorter than the whole edge, which raises the estimate. The
+kit gives no RMS limit. Holding this current to the DC limit of the trunk's
+metal and of one via cut is the team's own conservative rule. The check
+reports it and fails only when it cannot compute it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - C (pF)
+     - t (ps)
+     - I_rms (mA)
+     - 0.2 um line (0.6 mA)
+     - One cut (0.4 mA)
+   * - Slice ``clock_root`` (``sg13g2_buf_16``)
+     - 0.165
+     - 23.2
+     - 0.754
+     - 126%
+     - 188%
+   * - Slice ``clk`` port net
+     - 0.080
+     - 52.0
+     - 0.243
+     - 40%
+     - 61%
+   * - Top ``clknet_1_0_0_hclk``
+     - 0.127
+     - 23.6
+     - 0.399
+     - 67%
+     - 99.7%
+   * - Top ``clknet_0_clk``
+     - 0.066
+     - 45.2
+     - 0.217
+     - 36%
+     - 54%
+
+The slice's root net is over the rule. The top's ``hclk`` trunk after its
+second buffer is within it, at 99.7% of one cut. Its buffer drives 0.165 pF with a
+23 ps edge at the fast corner. This is a finding of the team's rule, not a
+breach of the kit's limits, and it is left open for the owner of the clock
+tree. Either change brings it within the rule: routing ``clock_root`` with a
+non-default rule of 0.4 um wires on Metal2 to Metal5 and two cuts a via
+(0.8 mA, 94%), for example ``create_ndr`` and ``assign_ndr -net clock_root``
+ahead of global routing in the slice's clock tree stage, or a
+``sg13g2_buf_8`` root, whose slower edge lowers the RMS current, if the tree
+still meets its skew and insertion targets.
+
+Negative runs
+-------------
+
+``make em-negative`` runs the check on copies of the slice's ``VDD_SW``
+results in ``build/em/negative`` and expects each to fail. With the limits at
+0.05 times, every layer fails (Metal1 rails at 416.6%). With line 1000 of the
+current file made unreadable, it stops with ``line 1000 is not read``. With
+Via4 taken out of the limits, it stops with ``no current limit for cut layer
+Via4``. It takes 11 s after ``make em-slice``. The whole target was also seen
+to fail with ``make em-slice EM_DIR=build/em_scaled EM_LIMIT_SCALE=0.2``,
+where the slice's Metal1 rails reach 104.2%.
+
+Left open
+---------
+
+* The release recipe (``make signoff``) does not call ``make em`` yet. It
+  needs sign-off's power results, so its place is after both sign-off runs,
+  for example ``$(MAKE) -j 2 em`` after ``$(MAKE) handoff``.
+* The temperature derating above is an estimate with assumed constants. The
+  check holds the kit's 105 C limits.
+* The clock trunk's RMS rule is reported, not enforced, and the slice's root
+  net is over it. Signal nets other than the trunks are not checked.
+* The SRAMs' internal grids and the cells' internal wiring are outside the
+  analysis. The SRAMs count only at their Metal4 supply pins.
+* The slice's sources are ideal at the TopVia2 crossings. The resistance of
+  the top's TopMetal2 between crossings is covered by the top's analysis, not
+  the slice's.
