@@ -20,6 +20,7 @@ include flow/top/top.mk
 include tools/crosstalk.mk
 include flow/antenna.mk
 include flow/decap.mk
+include flow/em.mk
 include tests/slice/slice_tests.mk
 include tests/top/top_tests.mk
 include tests/mutants/mutants.mk
