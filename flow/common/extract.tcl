@@ -68,7 +68,7 @@ proc extract_corners {prefix tech_lef rules} {
 # each scene takes the file of its corner
 proc read_corner_spefs {prefix} {
     foreach scene [sta::scenes] {
-        read_spef -corner [$scene name] ${prefix}_[lindex [split [$scene name] _] end].spef
+        read_spef -keep_capacitive_coupling -corner [$scene name] ${prefix}_[lindex [split [$scene name] _] end].spef
     }
 }
 

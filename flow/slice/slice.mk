@@ -86,7 +86,7 @@ $(SLICE_PD_DIR)/5_3_fill.odb: $(SLICE_PD_DIR)/5_3_fill.stamp
 	$(slice_env) $(call layout,$(SLICE_PD_DIR)/5_3_fill.log,flow/slice/route.tcl)
 
 # repair on extracted parasitics, as an incremental route of the filled layout
-$(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb $(SLICE_PD_DIR)/noise_fixes.tsv flow/common/noise_rules.tcl flow/slice/eco.tcl flow/slice/banks.tcl flow/common/extract.tcl flow/common/extract_def.tcl flow/common/kit.tcl \
+$(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb $(SLICE_PD_DIR)/noise_fixes.tsv flow/common/noise_rules.tcl tools/eco_crosstalk.tcl flow/slice/eco.tcl flow/slice/banks.tcl flow/common/extract.tcl flow/common/extract_def.tcl flow/common/kit.tcl \
     flow/common/decap.tcl flow/common/decap_cells.tcl constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 

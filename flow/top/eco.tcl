@@ -35,6 +35,8 @@ global_route -start_incremental
 noise_apply_fixes $::env(NOISE_FIXES)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set ::env(ECO_CROSSTALK_MARGIN) $::env(TOP_ECO_CROSSTALK_MARGIN)
+source $::env(ECO_CROSSTALK_TCL)
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -99,7 +99,7 @@ $(TOP_PD_DIR)/5_2_route.odb: $(TOP_PD_DIR)/5_2_route.stamp
 	$(top_pd_env) $(call layout,$(TOP_PD_DIR)/5_2_route.log,flow/top/route.tcl)
 
 # last misses mended on the extracted layout
-$(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb $(TOP_PD_DIR)/noise_fixes.tsv flow/common/noise_rules.tcl $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/eco.tcl \
+$(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb $(TOP_PD_DIR)/noise_fixes.tsv flow/common/noise_rules.tcl tools/eco_crosstalk.tcl $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/eco.tcl \
     flow/common/decap.tcl flow/common/extract.tcl flow/common/extract_def.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
