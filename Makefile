@@ -69,7 +69,8 @@ ci: unit function early
 
 # every level from the RTL to GDS, the whole sign-off of each, and the project's own checks on the
 # final layouts and netlists; the slice's views must exist before make reads the top's settings, and
-# each level's hand-off views before its sign-off, which holds the committed ones equal to them
+# each level's hand-off views before its sign-off, which holds the committed ones equal to them;
+# then crosstalk timing and grid current density, which fail the build, and the noise report
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) slice-final slice-views slice-clocks slice-check-decap handoff-slice-views
@@ -78,6 +79,7 @@ signoff:
 	$(MAKE) -k -j 6 signoff-top-run top-flat antenna-strict netlist-checks \
 	    NETLIST_TOP=$(TOP_PD_DIR)/final.v NETLIST_SLICE=$(SLICE_PD_DIR)/final.v
 	$(MAKE) handoff
+	$(MAKE) -k -j 4 crosstalk noise em
 
 # the top's whole sign-off, beside the netlist checks and the antenna deck, which take single cores
 .PHONY: signoff-top-run

@@ -166,7 +166,11 @@ def main():
     parser.add_argument('--estimates', help='lines of net and peak (share of the supply) that the layout tool '
                         'gave itself; the larger of its figure and the bound is reported')
     parser.add_argument('--fixes', help='file of drivers to upsize: net, instance, cell, new cell, bound before and after')
-    parser.add_argument('--fix-target', type=float, default=0.8, help='share of the margin that a stronger driver aims for')
+    parser.add_argument('--fix-above', type=float, default=0.85,
+                        help='share of the margin above which a net gets a fix, to leave room for the last repair')
+    parser.add_argument('--fix-target', type=float, default=0.7, help='share of the margin that a fix aims for')
+    parser.add_argument('--wire-fixes', action='store_true',
+                        help='also name a repeater or a spacing rule where no driver size is enough')
     parser.add_argument('--dont-use', default='', help='cells that a fix may not take, space separated')
     parser.add_argument('--report', required=True)
     parser.add_argument('--nets', required=True)
@@ -206,15 +210,24 @@ def main():
         return 1
 
     level = header['level'][0]
+    # A stronger driver where one brings the bound under the target. Where none
+    # does, or where the layout tool's own estimate is over the margin, the wire
+    # itself is at fault. A reset or scan enable wire then gets a repeater
+    # halfway along it, and any other (clocks above all, whose trees a buffer
+    # would unbalance) a wider spacing to its neighbours.
     fixes = {}
     for victim, noise, parts, drive, tau in results:
-        if victim['bound'] <= arguments.margin:
+        if noise <= arguments.margin * arguments.fix_above:
             continue
-        fix = stronger_driver(victim, aggressors[victim['net']], resistance, header['port_driver'][0].split(),
-                              arguments.ramp_share, roots, arguments.margin * arguments.fix_target,
-                              set(arguments.dont_use.split()))
-        if fix and fix[1] < victim['bound']:
+        target = arguments.margin * arguments.fix_target
+        fix = None
+        if victim['bound'] > target:
+            fix = stronger_driver(victim, aggressors[victim['net']], resistance, header['port_driver'][0].split(),
+                                  arguments.ramp_share, roots, target, set(arguments.dont_use.split()))
+        if fix and fix[1] <= target:
             fixes[victim['net']] = fix
+        elif victim['cell'] != 'port' and arguments.wire_fixes:
+            fixes[victim['net']] = ('repeater' if victim['class'] in ('reset', 'scan_enable') else 'spacing', None)
     if arguments.fixes:
         with open(arguments.fixes, 'w') as out:
             written = set()
@@ -223,8 +236,9 @@ def main():
                     continue
                 written.add(victim['net'])
                 cell, after = fixes[victim['net']]
-                out.write(f"{victim['net']}\t{victim['driver'].rsplit('/', 1)[0]}\t{victim['cell']}\t{cell}\t"
-                          f"{victim['bound']:.3f}\t{after:.3f}\n")
+                after = '-' if after is None else f'{after:.3f}'
+                out.write(f"{victim['class']}\t{victim['net']}\t{victim['driver'].rsplit('/', 1)[0]}\t{victim['cell']}\t{cell}\t"
+                          f"{victim['bound']:.3f}\t{after}\n")
     by_class = defaultdict(list)
     for result in results:
         by_class[result[0]['class']].append(result)
@@ -257,12 +271,15 @@ def main():
             lines.append(f"over {victim['class']} {victim['net']} bound {victim['bound']:.3f}: driver {victim['driver']} "
                          f"{victim['cell']} ({drive * 1000:.0f} ohm), tau {tau:.0f} ps, load {float(victim['load']):.1f} fF, "
                          f"coupled {float(victim['coupled']):.1f} fF, wire {victim['layers']}")
-            if victim['net'] in fixes:
+            if victim['net'] in fixes and fixes[victim['net']][0] not in ('repeater', 'spacing'):
                 cell, after = fixes[victim['net']]
-                verdict = 'cures it' if after <= arguments.margin else 'is not enough, spacing or another layer is needed'
-                lines.append(f"over     fix: {cell} gives {after:.3f}, which {verdict}")
+                lines.append(f"over     fix: {cell} gives {after:.3f}")
+            elif victim['net'] in fixes:
+                lines.append(f"over     fix: no driver size is enough, {fixes[victim['net']][0]}")
+            elif victim['cell'] == 'port':
+                lines.append("over     fix: none, the net is driven from a port")
             else:
-                lines.append("over     fix: no stronger driver helps, spacing or another layer is needed")
+                lines.append("over     fix: no driver size is enough, and none is named")
             for share, aggressor in parts[:4]:
                 lines.append(f"over     {aggressor['net']} {float(aggressor['cc']):.2f} fF slew {aggressor['slew']} "
                              f"({aggressor['cell']}), parallel {aggressor['run']} um on {aggressor['layer']}: {share:.3f}")

@@ -10,7 +10,7 @@ noise_fast_libs = $(call cell_lib,fast_1p32V_m40C) $(call sram_lib,fast_1p32V_m4
 .PHONY: noise noise-slice noise-top noise-negative
 noise: noise-slice noise-top
 
-# $(call noise_run,level,def,lefs,libs,sdc,classes[,fixes file])
+# $(call noise_run,level,def,lefs,libs,sdc,classes[,fixes file,fix options])
 define noise_run
 	mkdir -p $(NOISE_DIR)
 	rm -f $(NOISE_DIR)/$(1).tsv $(NOISE_DIR)/$(1).rpt $(NOISE_DIR)/$(1)_estimate.txt $(NOISE_DIR)/$(1).log
@@ -23,7 +23,7 @@ define noise_run
 	    > $(NOISE_DIR)/$(1)_estimate.txt
 	python3 flow/noise_report.py --table $(NOISE_DIR)/$(1).tsv --liberty $(call cell_lib,fast_1p32V_m40C) \
 	    --margin $(NOISE_MARGIN) --classes $(strip $(6)) --estimates $(NOISE_DIR)/$(1)_estimate.txt \
-	    --report $(NOISE_DIR)/$(1).rpt --nets $(NOISE_DIR)/$(1)_nets.tsv $(if $(7),--fixes $(7) --dont-use "$(NOISE_DONT_USE)") \
+	    --report $(NOISE_DIR)/$(1).rpt --nets $(NOISE_DIR)/$(1)_nets.tsv $(if $(7),--fixes $(7) --dont-use "$(NOISE_DONT_USE)" $(8)) \
 	    | sed -n '1,/^over margin/p'
 	grep -h 'RSZ-997[01]' $(NOISE_DIR)/$(1).log | sed 's/^/router estimate: /' | tee -a $(NOISE_DIR)/$(1).rpt
 endef
@@ -35,12 +35,12 @@ NOISE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13
 # drivers to upsize, from the routed layout ahead of each level's last repair
 $(SLICE_PD_DIR)/noise_fixes.tsv: $(SLICE_PD_DIR)/5_3_fill.odb tools/noise.tcl tools/noise.mk flow/noise_report.py
 	$(call noise_run,slice_routed,$(SLICE_PD_DIR)/5_3_fill.def,$(VIEW_TECH_LEF) $(VIEW_CELL_LEF) $(VIEW_SRAM_LEF),\
-	    $(noise_fast_libs),constraints/hdm_slice_func.sdc,$(noise_slice_classes),$@.tmp)
+	    $(noise_fast_libs),constraints/hdm_slice_func.sdc,$(noise_slice_classes),$@.tmp,--wire-fixes)
 	mv $@.tmp $@
 
 $(TOP_PD_DIR)/noise_fixes.tsv: $(TOP_PD_DIR)/5_2_route.odb $(top_pd_slice_views) tools/noise.tcl tools/noise.mk flow/noise_report.py
 	$(call noise_run,top_routed,$(TOP_PD_DIR)/5_2_route.def,$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SLICE_LEF),\
-	    $(noise_fast_libs) $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib,constraints/hdm_top_func.sdc,$(noise_top_classes),$@.tmp)
+	    $(noise_fast_libs) $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib,constraints/hdm_top_func.sdc,$(noise_top_classes),$@.tmp,--fix-above 1.0 --fix-target 0.8)
 	mv $@.tmp $@
 
 noise-slice:

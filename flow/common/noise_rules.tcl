@@ -38,18 +38,174 @@ proc noise_stronger_drivers {nets masters} {
     }
 }
 
-# Drivers of quiet nets that the noise check of the routed layout found over
-# their margin, each upsized to the size that the check names (lines of net,
-# instance, cell, new cell). They are kept from later sizing, which would
-# otherwise take them back for area.
+# A buffer halfway along a quiet net whose wire, not its driver, sets its
+# noise: the buffer takes the loads in the far half of the net's reach and
+# stands midway between the driver and their centre, so that each part has
+# about half the wire.
+proc noise_repeater {net_name master} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "noise_repeater: no net $net_name"
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [list $x $y]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+        error "noise_repeater: $net_name has no driver or no loads"
+    }
+    lassign $driver driver_x driver_y
+    set reach 0
+    foreach load $loads {
+        lassign $load name x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        lassign $load name x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) >= $reach / 2.0} {
+            lappend far [sta::find_pin $name]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    # halfway along the net, straight or along either bend of an L route, or
+    # as near halfway as a place off the macros allows, since the legalizer
+    # would push a buffer on a macro back to one end
+    set far_x [expr {$sum_x / [llength $far]}]
+    set far_y [expr {$sum_y / [llength $far]}]
+    set span_x [expr {abs($far_x - $driver_x)}]
+    set span_y [expr {abs($far_y - $driver_y)}]
+    set step_x [expr {$far_x >= $driver_x ? 1 : -1}]
+    set step_y [expr {$far_y >= $driver_y ? 1 : -1}]
+    set length [expr {$span_x + $span_y}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set x ""
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
+        set along [expr {$share * $length}]
+        set points [list [list [expr {$driver_x + $share * ($far_x - $driver_x)}] [expr {$driver_y + $share * ($far_y - $driver_y)}]]]
+        if {$along <= $span_x} {
+            lappend points [list [expr {$driver_x + $step_x * $along}] $driver_y]
+        } else {
+            lappend points [list $far_x [expr {$driver_y + $step_y * ($along - $span_x)}]]
+        }
+        if {$along <= $span_y} {
+            lappend points [list $driver_x [expr {$driver_y + $step_y * $along}]]
+        } else {
+            lappend points [list [expr {$driver_x + $step_x * ($along - $span_y)}] $far_y]
+        }
+        foreach point $points {
+            lassign $point px py
+            set blocked 0
+            foreach box $macros {
+                if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {!$blocked} {
+                set x [expr {round($px)}]
+                set y [expr {round($py)}]
+                break
+            }
+        }
+        if {$x ne ""} break
+    }
+    if {$x eq ""} {
+        return 0
+    }
+
+    # the kept trees (reset) are dont_touch, so the hold is lifted for the edit
+    set held {}
+    foreach pin $far {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $master -load_pins $far \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name noise_repeater -net_name noise_net]
+    set buffer [sta::sta_to_db_inst $buffer]
+    $buffer setDoNotTouch 1
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    if {$net_held} {
+        $net setDoNotTouch 1
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+    return [llength $far]
+}
+
+# Quiet nets that the noise check of the routed layout found near or over
+# their margin (lines of net, instance, cell, fix): the driver is upsized to
+# the cell named, or the wire gets a repeater. Both are kept from later
+# sizing, which would otherwise take them back for area.
 proc noise_apply_fixes {path} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set file [open $path]
-    set count 0
+    set upsized 0
+    set repeaters 0
+    set spaced 0
     foreach line [split [read $file] "\n"] {
         if {$line eq ""} continue
-        lassign [split $line "\t"] net name cell stronger
+        lassign [split $line "\t"] class net name cell stronger
+        if {$stronger eq "spacing"} {
+            noise_spacing_rule [list $net]
+            set wire [[$block findNet $net] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "noise: double spacing on $class net $net"
+            incr spaced
+            continue
+        }
+        if {$stronger eq "repeater"} {
+            set moved [noise_repeater $net $::env(NOISE_REPEATER)]
+            if {!$moved} {
+                puts "noise: no place off the macros near halfway along $class net $net, left as it is"
+                continue
+            }
+            puts "noise: repeater on $class net $net for $moved loads"
+            incr repeaters
+
+            # the reset depth check allows each such repeater one level more
+            if {$class eq "reset"} {
+                set added [odb::dbIntProperty_find $block noise_reset_repeaters]
+                if {$added eq "NULL"} {
+                    odb::dbIntProperty_create $block noise_reset_repeaters 1
+                } else {
+                    $added setValue [expr {[$added getValue] + 1}]
+                }
+            }
+            continue
+        }
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             error "noise_apply_fixes: no instance $name"
@@ -63,8 +219,8 @@ proc noise_apply_fixes {path} {
         }
         $inst swapMaster $master
         $inst setDoNotTouch 1
-        incr count
+        incr upsized
     }
     close $file
-    puts "noise: $count drivers upsized"
+    puts "noise: $upsized drivers upsized, $repeaters repeaters, $spaced nets spaced"
 }

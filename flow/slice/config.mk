@@ -69,6 +69,7 @@ slice_config += DECAP_KEEP_SITES=2
 # repair on extracted parasitics
 slice_config += ECO_SLEW_MARGIN=20
 slice_config += ECO_CROSSTALK_MARGIN=0.15
+slice_config += NOISE_REPEATER=sg13g2_buf_8
 slice_config += ECO_CAP_MARGIN=20
 slice_config += ECO_CLOCK_SLEW=0.2
 

@@ -15,6 +15,11 @@ if {[info exists ::env(RESET_DEPTH_LIMIT)]} {
         exit 1
     }
     set limit [expr {[$levels getValue] + $::env(RESET_PORT_STAGES)}]
+    set repeaters [odb::dbIntProperty_find $block noise_reset_repeaters]
+    if {$repeaters ne "NULL"} {
+        puts "reset: [$repeaters getValue] repeaters against crosstalk noise"
+        set limit [expr {$limit + [$repeaters getValue]}]
+    }
 }
 
 # parasitics of the stage

@@ -17,6 +17,7 @@ export TOP_SLICE_LIB_FAST := $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib
 export TOP_ASPECT = 1.3
 export TOP_EDGE_MARGIN = 20
 export TOP_ECO_CROSSTALK_MARGIN = 0.15
+export NOISE_REPEATER = sg13g2_buf_8
 export TOP_CHANNEL = 40
 export TOP_KEEPOUT = 350
 export TOP_CORRIDOR_MIN = 100
