@@ -100,8 +100,8 @@ def read_table(path):
 
 def peak(victim, couplings, resistance, port_driver, ramp_share, roots):
     """Peak of the glitch as a share of the supply, and each aggressor's part.
-    Reset, clock and scan enable nets of one root switch only with the victim, so they put no
-    glitch on it while it is quiet."""
+    Nets of one class and one root (a reset, clock, scan enable or clamp tree) switch only with
+    the victim, so they put no glitch on it while it is quiet."""
     if victim['cell'] == 'port':
         if not port_driver:
             raise Failure(f"{victim['class']} net {victim['net']} is driven by a port without a driving cell")
@@ -121,9 +121,9 @@ def peak(victim, couplings, resistance, port_driver, ramp_share, roots):
     parts = []
     for aggressor in couplings:
         share = float(aggressor['cc']) / load
-        if aggressor['slew'] == 'quiet':
+        if aggressor['slew'] == 'quiet' or aggressor['cell'].startswith('sg13g2_tie'):
             continue
-        if victim['class'] in ('reset', 'clock', 'scan_enable') and roots.get((victim['class'], aggressor['net'])) == victim['root']:
+        if roots.get((victim['class'], aggressor['net'])) == victim['root']:
             continue
         if aggressor['slew'] == '-' or victim['delay'] == '-':
             factor = 1.0
@@ -171,6 +171,8 @@ def main():
     parser.add_argument('--fix-target', type=float, default=0.7, help='share of the margin that a fix aims for')
     parser.add_argument('--wire-fixes', action='store_true',
                         help='also name a repeater or a spacing rule where no driver size is enough')
+    parser.add_argument('--clock-layers', help='layers that a clock wire over its margin is moved to, such as Metal5-TopMetal1')
+    parser.add_argument('--buffer', default='sg13g2_buf_16', help='buffer put beside a driver that cannot grow enough')
     parser.add_argument('--dont-use', default='', help='cells that a fix may not take, space separated')
     parser.add_argument('--report', required=True)
     parser.add_argument('--nets', required=True)
@@ -212,9 +214,13 @@ def main():
     level = header['level'][0]
     # A stronger driver where one brings the bound under the target. Where none
     # does, or where the layout tool's own estimate is over the margin, the wire
-    # itself is at fault. A reset or scan enable wire then gets a repeater
-    # halfway along it, and any other (clocks above all, whose trees a buffer
-    # would unbalance) a wider spacing to its neighbours.
+    # or the driver cannot grow enough. A strong buffer beside the driver is
+    # taken where it is enough, else a repeater halfway along the wire. Clock
+    # wires get neither, since a buffer would unbalance their tree, and a
+    # wider spacing tried on them made the routes longer and the noise worse,
+    # so where layers are named they move to the thick upper metal.
+    # A net driven from a port, whose driver is the board's, takes a wider
+    # spacing. Without wire fixes the largest driver that helps is taken.
     fixes = {}
     for victim, noise, parts, drive, tau in results:
         if noise <= arguments.margin * arguments.fix_above:
@@ -225,9 +231,22 @@ def main():
             fix = stronger_driver(victim, aggressors[victim['net']], resistance, header['port_driver'][0].split(),
                                   arguments.ramp_share, roots, target, set(arguments.dont_use.split()))
         if fix and fix[1] <= target:
-            fixes[victim['net']] = fix
-        elif victim['cell'] != 'port' and arguments.wire_fixes:
-            fixes[victim['net']] = ('repeater' if victim['class'] in ('reset', 'scan_enable') else 'spacing', None)
+            fixes[victim['net']] = [fix]
+        elif victim['cell'] == 'port' and arguments.wire_fixes:
+            fixes[victim['net']] = [('spacing', None)]
+        elif victim['class'] == 'clock' and arguments.wire_fixes and arguments.clock_layers:
+            wire = (f'layers {arguments.clock_layers}', None)
+            fixes[victim['net']] = [fix, wire] if fix and fix[1] < victim['bound'] else [wire]
+        elif victim['class'] != 'clock' and arguments.wire_fixes:
+            buffered = peak(dict(victim, cell=arguments.buffer, pin='X'), aggressors[victim['net']], resistance,
+                            header['port_driver'][0].split(), arguments.ramp_share, roots)[0]
+            if buffered <= target:
+                fixes[victim['net']] = [(f'buffer {arguments.buffer}', buffered)]
+            else:
+                wire = ('repeater', None)
+                fixes[victim['net']] = [fix, wire] if fix and fix[1] < victim['bound'] else [wire]
+        elif fix and fix[1] < victim['bound']:
+            fixes[victim['net']] = [fix]
     if arguments.fixes:
         with open(arguments.fixes, 'w') as out:
             written = set()
@@ -235,10 +254,10 @@ def main():
                 if victim['net'] not in fixes or victim['net'] in written:
                     continue
                 written.add(victim['net'])
-                cell, after = fixes[victim['net']]
-                after = '-' if after is None else f'{after:.3f}'
-                out.write(f"{victim['class']}\t{victim['net']}\t{victim['driver'].rsplit('/', 1)[0]}\t{victim['cell']}\t{cell}\t"
-                          f"{victim['bound']:.3f}\t{after}\n")
+                for cell, after in fixes[victim['net']]:
+                    after = '-' if after is None else f'{after:.3f}'
+                    out.write(f"{victim['class']}\t{victim['net']}\t{victim['driver'].rsplit('/', 1)[0]}\t{victim['cell']}\t{cell}\t"
+                              f"{victim['bound']:.3f}\t{after}\n")
     by_class = defaultdict(list)
     for result in results:
         by_class[result[0]['class']].append(result)
@@ -271,13 +290,12 @@ def main():
             lines.append(f"over {victim['class']} {victim['net']} bound {victim['bound']:.3f}: driver {victim['driver']} "
                          f"{victim['cell']} ({drive * 1000:.0f} ohm), tau {tau:.0f} ps, load {float(victim['load']):.1f} fF, "
                          f"coupled {float(victim['coupled']):.1f} fF, wire {victim['layers']}")
-            if victim['net'] in fixes and fixes[victim['net']][0] not in ('repeater', 'spacing'):
-                cell, after = fixes[victim['net']]
-                lines.append(f"over     fix: {cell} gives {after:.3f}")
-            elif victim['net'] in fixes:
-                lines.append(f"over     fix: no driver size is enough, {fixes[victim['net']][0]}")
-            elif victim['cell'] == 'port':
-                lines.append("over     fix: none, the net is driven from a port")
+            if victim['net'] in fixes:
+                for cell, after in fixes[victim['net']]:
+                    if after is None:
+                        lines.append(f"over     fix: no driver size or buffer is enough, {cell}")
+                    else:
+                        lines.append(f"over     fix: {cell} gives {after:.3f}")
             else:
                 lines.append("over     fix: no driver size is enough, and none is named")
             for share, aggressor in parts[:4]:

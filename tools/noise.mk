@@ -30,17 +30,30 @@ endef
 
 noise_slice_classes = reset$(tools_comma)clock$(tools_comma)scan_enable
 noise_top_classes = reset$(tools_comma)clock$(tools_comma)scan_enable$(tools_comma)clamp$(tools_comma)power_good$(tools_comma)gate_output
+NOISE_CLOCK_LAYERS = TopMetal1
 NOISE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1
 
 # drivers to upsize, from the routed layout ahead of each level's last repair
 $(SLICE_PD_DIR)/noise_fixes.tsv: $(SLICE_PD_DIR)/5_3_fill.odb tools/noise.tcl tools/noise.mk flow/noise_report.py
 	$(call noise_run,slice_routed,$(SLICE_PD_DIR)/5_3_fill.def,$(VIEW_TECH_LEF) $(VIEW_CELL_LEF) $(VIEW_SRAM_LEF),\
-	    $(noise_fast_libs),constraints/hdm_slice_func.sdc,$(noise_slice_classes),$@.tmp,--wire-fixes)
+	    $(noise_fast_libs),constraints/hdm_slice_func.sdc,$(noise_slice_classes),$@.tmp,--wire-fixes --fix-above 0.7 --fix-target 0.6)
 	mv $@.tmp $@
 
 $(TOP_PD_DIR)/noise_fixes.tsv: $(TOP_PD_DIR)/5_2_route.odb $(top_pd_slice_views) tools/noise.tcl tools/noise.mk flow/noise_report.py
 	$(call noise_run,top_routed,$(TOP_PD_DIR)/5_2_route.def,$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SLICE_LEF),\
-	    $(noise_fast_libs) $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib,constraints/hdm_top_func.sdc,$(noise_top_classes),$@.tmp,--fix-above 1.0 --fix-target 0.8)
+	    $(noise_fast_libs) $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib,constraints/hdm_top_func.sdc,$(noise_top_classes),$@.tmp,--wire-fixes --clock-layers $(NOISE_CLOCK_LAYERS))
+	mv $@.tmp $@
+
+# and again on each level's repaired layout, for the nets that the last repair pushed over
+$(SLICE_PD_DIR)/noise_fixes_repaired.tsv: $(SLICE_PD_DIR)/5_4_eco.odb tools/noise.tcl tools/noise.mk flow/noise_report.py
+	$(call noise_run,slice_repaired,$(SLICE_PD_DIR)/eco_after.def,$(VIEW_TECH_LEF) $(VIEW_CELL_LEF) $(VIEW_SRAM_LEF),\
+	    $(noise_fast_libs),constraints/hdm_slice_func.sdc,$(noise_slice_classes),$@.tmp,--wire-fixes --fix-above 0.85 --fix-target 0.7)
+	mv $@.tmp $@
+
+$(TOP_PD_DIR)/noise_fixes_repaired.tsv: $(TOP_PD_DIR)/5_3_eco.odb $(top_pd_slice_views) tools/noise.tcl tools/noise.mk flow/noise_report.py
+	$(call noise_run,top_repaired,$(TOP_PD_DIR)/eco_after.def,$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SLICE_LEF),\
+	    $(noise_fast_libs) $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib,constraints/hdm_top_func.sdc,$(noise_top_classes),$@.tmp,\
+	    --wire-fixes --fix-above 0.85 --fix-target 0.7 --clock-layers $(NOISE_CLOCK_LAYERS))
 	mv $@.tmp $@
 
 noise-slice:

@@ -338,12 +338,21 @@ proc root_of {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} break
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set next [$input getNet]
+                    }
+                }
+            } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+                # a clock gate's output switches only on its clock's edges
+                set input [$inst findITerm CLK]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
                     set next [$input getNet]
                 }
             }
+            break
         }
         if {$next eq ""} break
         set net $next

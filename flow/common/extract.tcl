@@ -76,12 +76,11 @@ proc read_corner_spefs {prefix} {
 # capacitance than sign-off's extractor gives from the DEF, and the slice's
 # last repair then read 0.11 ns less setup on sign-off's worst path. Repairs on
 # extracted wires therefore take their parasitics from sign-off's extractor,
-# run on a DEF of the session's layout.
+# run on a DEF of the session's layout, which is kept as PREFIX.def.
 proc extract_corners_from_def {prefix lefs rules} {
     write_def ${prefix}.def
     exec env EXTRACT_DEF=${prefix}.def EXTRACT_PREFIX=$prefix EXTRACT_LEFS=$lefs EXTRACT_RULES=$rules \
         openroad -no_splash -no_init -threads 4 -exit flow/common/extract_def.tcl > ${prefix}_extract.log 2>@1
-    file delete ${prefix}.def
     foreach corner [dict keys $::corner_capacitance] {
         if {![file exists ${prefix}_$corner.spef]} {
             error "extraction of ${prefix}.def wrote no ${prefix}_$corner.spef"

@@ -162,6 +162,63 @@ proc noise_repeater {net_name master} {
     return [llength $far]
 }
 
+# the reset depth check allows each buffer added to a reset net one level more
+proc noise_reset_level {class} {
+    if {$class ne "reset"} {
+        return
+    }
+    set block [ord::get_db_block]
+    set added [odb::dbIntProperty_find $block noise_reset_repeaters]
+    if {$added eq "NULL"} {
+        odb::dbIntProperty_create $block noise_reset_repeaters 1
+    } else {
+        $added setValue [expr {[$added getValue] + 1}]
+    }
+}
+
+# a strong buffer beside the driver of a net that the driver cannot hold
+proc noise_buffer {net_name master} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "noise_buffer: no net $net_name"
+    }
+    set location ""
+    set held {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getLocation] x y
+            }
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    if {$location eq ""} {
+        error "noise_buffer: $net_name has no driver"
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [sta::find_net $net_name] \
+        -location $location -buffer_name noise_buffer -net_name noise_net]]
+    $buffer setDoNotTouch 1
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    if {$net_held} {
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 # Quiet nets that the noise check of the routed layout found near or over
 # their margin (lines of net, instance, cell, fix): the driver is upsized to
 # the cell named, or the wire gets a repeater. Both are kept from later
@@ -171,6 +228,7 @@ proc noise_apply_fixes {path} {
     set block [ord::get_db_block]
     set file [open $path]
     set upsized 0
+    set buffers 0
     set repeaters 0
     set spaced 0
     foreach line [split [read $file] "\n"] {
@@ -186,6 +244,20 @@ proc noise_apply_fixes {path} {
             incr spaced
             continue
         }
+        if {[lindex $stronger 0] eq "layers"} {
+            source $::env(NOISE_LAYER_TCL)
+            noise_layer_rule $net [lindex $stronger 1]
+            puts "noise: $class net $net moved to [lindex $stronger 1]"
+            incr spaced
+            continue
+        }
+        if {[lindex $stronger 0] eq "buffer"} {
+            noise_buffer $net [lindex $stronger 1]
+            puts "noise: [lindex $stronger 1] beside the driver of $class net $net"
+            incr buffers
+            noise_reset_level $class
+            continue
+        }
         if {$stronger eq "repeater"} {
             set moved [noise_repeater $net $::env(NOISE_REPEATER)]
             if {!$moved} {
@@ -195,15 +267,7 @@ proc noise_apply_fixes {path} {
             puts "noise: repeater on $class net $net for $moved loads"
             incr repeaters
 
-            # the reset depth check allows each such repeater one level more
-            if {$class eq "reset"} {
-                set added [odb::dbIntProperty_find $block noise_reset_repeaters]
-                if {$added eq "NULL"} {
-                    odb::dbIntProperty_create $block noise_reset_repeaters 1
-                } else {
-                    $added setValue [expr {[$added getValue] + 1}]
-                }
-            }
+            noise_reset_level $class
             continue
         }
         set inst [$block findInst $name]
@@ -217,10 +281,11 @@ proc noise_apply_fixes {path} {
         if {$master eq "NULL"} {
             error "noise_apply_fixes: no cell $stronger"
         }
+        $inst setDoNotTouch 0
         $inst swapMaster $master
         $inst setDoNotTouch 1
         incr upsized
     }
     close $file
-    puts "noise: $upsized drivers upsized, $repeaters repeaters, $spaced nets spaced"
+    puts "noise: $upsized drivers upsized, $buffers buffers, $repeaters repeaters, $spaced nets spaced or moved"
 }

@@ -2,7 +2,7 @@ source flow/common/kit.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
-open_stage $results/5_4_eco.odb
+open_stage $results/5_5_noise.odb
 
 # antennas and placement of the finished layout
 check_antennas -report_file $reports/final_antennas.rpt

@@ -93,8 +93,16 @@ $(SLICE_PD_DIR)/5_4_eco.stamp: $(SLICE_PD_DIR)/5_3_fill.odb $(SLICE_PD_DIR)/nois
 $(SLICE_PD_DIR)/5_4_eco.odb: $(SLICE_PD_DIR)/5_4_eco.stamp
 	$(slice_env) NOISE_FIXES=$(SLICE_PD_DIR)/noise_fixes.tsv $(call layout,$(SLICE_PD_DIR)/5_4_eco.log,flow/slice/eco.tcl)
 
+# noise fixes on the repaired layout
+$(SLICE_PD_DIR)/5_5_noise.stamp: $(SLICE_PD_DIR)/5_4_eco.odb $(SLICE_PD_DIR)/noise_fixes_repaired.tsv flow/common/noise_rules.tcl \
+    flow/slice/noise_eco.tcl flow/slice/banks.tcl flow/common/kit.tcl flow/common/decap.tcl FORCE
+	@$(slice_stamp)
+
+$(SLICE_PD_DIR)/5_5_noise.odb: $(SLICE_PD_DIR)/5_5_noise.stamp
+	$(slice_env) NOISE_FIXES=$(SLICE_PD_DIR)/noise_fixes_repaired.tsv $(call layout,$(SLICE_PD_DIR)/5_5_noise.log,flow/slice/noise_eco.tcl)
+
 # final reports, DEF, netlist and parasitics, and the GDS with the kit's cells and SRAMs
-$(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_4_eco.odb flow/slice/final.tcl flow/slice/final_report.tcl \
+$(SLICE_PD_DIR)/final.stamp: $(SLICE_PD_DIR)/5_5_noise.odb flow/slice/final.tcl flow/slice/final_report.tcl \
     flow/common/extract.tcl flow/common/extract_def.tcl flow/common/kit.tcl constraints/hdm_slice_func.sdc constraints/hdm_slice_shift.sdc flow/slice/scan.sdc FORCE
 	@$(slice_stamp)
 

@@ -1,4 +1,4 @@
-set stage_input 5_3_eco.odb
+set stage_input 5_4_noise.odb
 source flow/top/open.tcl
 set ::clock_tree_built 1
 read_modes

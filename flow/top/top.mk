@@ -106,8 +106,16 @@ $(TOP_PD_DIR)/5_3_eco.stamp: $(TOP_PD_DIR)/5_2_route.odb $(TOP_PD_DIR)/noise_fix
 $(TOP_PD_DIR)/5_3_eco.odb: $(TOP_PD_DIR)/5_3_eco.stamp
 	$(top_pd_env) NOISE_FIXES=$(TOP_PD_DIR)/noise_fixes.tsv $(call layout,$(TOP_PD_DIR)/5_3_eco.log,flow/top/eco.tcl)
 
+# noise fixes on the repaired layout
+$(TOP_PD_DIR)/5_4_noise.stamp: $(TOP_PD_DIR)/5_3_eco.odb $(TOP_PD_DIR)/noise_fixes_repaired.tsv flow/common/noise_rules.tcl \
+    $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/noise_eco.tcl flow/common/decap.tcl $(top_pd_modes) FORCE
+	@$(top_pd_stamp)
+
+$(TOP_PD_DIR)/5_4_noise.odb: $(TOP_PD_DIR)/5_4_noise.stamp
+	$(top_pd_env) NOISE_FIXES=$(TOP_PD_DIR)/noise_fixes_repaired.tsv $(call layout,$(TOP_PD_DIR)/5_4_noise.log,flow/top/noise_eco.tcl)
+
 # final views and reports
-$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_3_eco.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/final.tcl \
+$(TOP_PD_DIR)/final.stamp: $(TOP_PD_DIR)/5_4_noise.odb $(top_pd_slice_views) flow/top/config.mk flow/top/open.tcl flow/top/final.tcl \
     flow/top/final_report.tcl flow/common/extract.tcl flow/common/extract_def.tcl $(top_pd_modes) FORCE
 	@$(top_pd_stamp)
 
