@@ -132,3 +132,46 @@ written handles each of them, as shown below.
      - Slice inputs held high from ``VDD`` while ``VDD_SW`` is off can feed the dead rail through the input antenna diodes.
      - Every slice input is held low while the slices are off.
      - An RTL assertion in the top, and the power-cycle run on the final netlist.
+
+Release 1.4 plan
+----------------
+
+The plan for release 1.4 (the flow's agreement with sign-off, crosstalk,
+noise, electromigration of the grid and a metal-only change on the released
+layout) was read once more before work started. Its findings and the runs
+that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The technology LEF gives a cut layer's current limit per square micron, so a Via1 cut of 0.19 x 0.19 um would be held to 0.014 mA, where the process specification allows 0.4 mA a cut. Sound via stacks would fail, and cuts would be added where the rows have no room.
+     - high
+     - Metals are held to the process specification's limit per width and vias to its limit per cut, with the cuts of each stack counted from the layout. The limits' temperature (105 C) is stated against the 125 C corner. Clock trunks, whose average current is zero, are reported against the team's own RMS rule, stated as such.
+     - ``make em`` at 1.25 times the transform window's power on the release 1.4 layouts, and its negative run (limits lowered, an unread line, a cut layer without a limit). Run record Current density of the supply grids.
+   * - R17
+     - Couplings read with ``read_spef -keep_capacitive_coupling`` alone are still timed as load to ground, and the layout tool's sign-off aim adds a factor on late data and other fitted terms. Aim on against aim off books terms that are not crosstalk, which spacing cannot recover.
+     - high
+     - Couplings are extracted as pairs, and every mode is timed in two sessions that differ only in the crosstalk term. The session without it equals plain timing within 0.1 ps.
+     - ``make crosstalk`` on both levels and flat, with the ten largest delta delays. Run records Crosstalk on timing and Release 1.4.
+   * - R18
+     - A spacing rule on every clock and reset net brings back global-route overflow in the slice's pin channels.
+     - high
+     - Only nets found over their noise margin get a fix, and by preference a stronger driver or a buffer. Clock wires over the margin move to TopMetal1. Global-route overflow stays at zero.
+     - ``make noise`` before and after, and the global-route overflow of the rebuilt slice. Run records Crosstalk noise on quiet nets and Release 1.4.
+   * - R19
+     - Analyses made before the flow's correlation fix would be made again, since the fix changes what every repair reads, and a metal-only trial before the release build tries a layout that the release replaces.
+     - medium
+     - The correlation came first, then one rebuild, the analyses on it, the release build, and the metal-only trial on a copy of the release's databases.
+     - Order of the run record Release 1.4.
+   * - R20
+     - A noise check of the project's own, against a share of the supply chosen here, would be a sign-off check of its own making.
+     - medium
+     - The noise analysis reports and fails only when it cannot run. Crosstalk timing (the specification's clock and uncertainty) and grid current density (the kit's limits) fail the build.
+     - Noise report in the run record Release 1.4, and the negative runs of the crosstalk and electromigration checks.
