@@ -212,7 +212,7 @@ proc noise_buffer {net_name master} {
     }
     if {$net_held} {
         foreach iterm [$buffer getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
+            if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
                 [$iterm getNet] setDoNotTouch 1
             }
         }
