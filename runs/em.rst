@@ -253,6 +253,113 @@ ahead of global routing in the slice's clock tree stage, or a
 ``sg13g2_buf_8`` root, whose slower edge lowers the RMS current, if the tree
 still meets its skew and insertion targets.
 
+Results on the release 1.4 layouts
+----------------------------------
+
+The release build of commit 02e7572 ran ``make em`` on its final layouts,
+after both sign-off runs, at 1.25 times the transform window's power of its
+own sign-off (slice 52.11 mW, scaled to 65.14 mW; top 229.23 mW, scaled to
+286.54 mW). The grids are those of release 1.3, and the uses moved little.
+
+.. list-table:: Worst use of the kit's limit, release 1.4
+   :header-rows: 1
+
+   * - Level, rail
+     - Metal1 rails, cell pins
+     - Via1 to Via4
+     - Metal4 macro pins, Metal5
+     - TopVia1, TopMetal1
+     - TopVia2, TopMetal2
+     - Taps
+   * - Slice ``VDD_SW``
+     - 13.3%, 12.6%
+     - 3.2%
+     - 2.4%, 2.6%
+     - 0.9%, 0.2%
+     -
+     -
+   * - Slice ``VSS``
+     - 13.6%, 16.6%
+     - 3.2%
+     - 2.0%, 1.8%
+     - 0.9%, 0.2%
+     -
+     -
+   * - Top ``VDD``
+     - 10.6%, 9.4%
+     - 2.5%
+     -
+     - 1.8%, 2.3%
+     - 2.5%, 2.5%
+     - 4.5% (7.23 mA)
+   * - Top ``VDD_SW`` (slices only)
+     -
+     -
+     -
+     - slice pins 5.2%, 5.1%
+     - 5.4% (20 cuts), 13.6%
+     - 25.0% (40.0 mA)
+   * - Top ``VSS``
+     - 11.0%, 13.5%
+     - 2.0%
+     -
+     - 1.5%, 8.0% (slice pins 12.8%)
+     - 10.5%, 24.4%
+     - 45.0% (71.9 mA)
+
+Every piece is within its limit, at both levels::
+
+    build/em/hdm_top/em.rpt
+    pass top   VSS    tap       TopMetal2   44.96 %    71.9340 mA  at (1994.96, 1851.02)  whole tap into one 10 um strap  (6 pieces)
+    pass top   VDD_SW tap       TopMetal2   25.02 %    40.0380 mA  at (3311.17, 1221.02)  whole tap into one 10 um strap  (6 pieces)
+    em top: every piece within its limit
+    build/em/hdm_slice/em.rpt
+    pass slice VSS    cell pin  Metal1      16.59 %     0.0597 mA  at (29.71, 340.58)  limit 0.36 mA  (162227 pieces)
+    pass slice VDD_SW grid      Metal1      13.30 %     0.0585 mA  at (893.95, 2014.74)  width 0.44 um  (259150 pieces)
+    em slice: every piece within its limit
+
+The slice's Metal1 rails bind less than on the 1.3 layout (13.3% against
+20.8% on ``VDD_SW``), since the cells at the worst rail moved.
+
+In the release build the slice's trunk walk stopped at the ``clk`` port net,
+which now carries an antenna diode as a second load, so ``clock_root`` was
+not reported. The walk now passes antenna diodes, and ``make em-slice`` was
+run again on the release build with that change (the grid part is unchanged):
+
+.. list-table:: Clock trunks, release 1.4, against the team's rule
+   :header-rows: 1
+
+   * - Net
+     - C (pF)
+     - t (ps)
+     - I_rms (mA)
+     - 0.2 um line (0.6 mA)
+     - One cut (0.4 mA)
+   * - Slice ``clock_root`` (``sg13g2_buf_16``)
+     - 0.168
+     - 23.3
+     - 0.764
+     - 127%
+     - 191%
+   * - Top ``clknet_1_0_0_hclk``
+     - 0.130
+     - 21.3
+     - 0.431
+     - 72%
+     - 108%
+   * - Top ``clknet_0_hclk``
+     - 0.110
+     - 18.5
+     - 0.390
+     - 65%
+     - 97%
+
+Both levels are over the team's rule on one net each, as the slice was on
+release 1.3. These are findings of the team's own rule, not breaches of the
+kit's limits, and they are reported, not fixed, in release 1.4. Two cuts on
+every via of the two nets, and 0.4 um wires on ``clock_root``, would bring
+them within the rule.
+
 Negative runs
 -------------
 
@@ -268,13 +375,13 @@ where the slice's Metal1 rails reach 104.2%.
 Left open
 ---------
 
-* The release recipe (``make signoff``) does not call ``make em`` yet. It
-  needs sign-off's power results, so its place is after both sign-off runs,
-  for example ``$(MAKE) -j 2 em`` after ``$(MAKE) handoff``.
+* ``make signoff`` calls ``make em`` after ``make handoff``, since it needs
+  sign-off's power results.
 * The temperature derating above is an estimate with assumed constants. The
   check holds the kit's 105 C limits.
-* The clock trunk's RMS rule is reported, not enforced, and the slice's root
-  net is over it. Signal nets other than the trunks are not checked.
+* The clock trunk's RMS rule is reported, not enforced. The slice's
+  ``clock_root`` and the top's ``clknet_1_0_0_hclk`` are over it in release
+  1.4. Signal nets other than the trunks are not checked.
 * The SRAMs' internal grids and the cells' internal wiring are outside the
   analysis. The SRAMs count only at their Metal4 supply pins.
 * The slice's sources are ideal at the TopVia2 crossings. The resistance of

@@ -35,7 +35,13 @@ foreach clock [all_clocks] {
         }
         # the trunk runs from the port along single-load buffers up to the first net that branches
         for {set depth 0} {$depth < 12} {incr depth} {
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            # antenna diodes on the trunk are no loads of the clock
+            set loads {}
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    lappend loads $pin
+                }
+            }
             set capacitance [$net capacitance [sta::cmd_scene] max]
             set slews {}
             foreach key {slew_min_rise slew_min_fall} {
