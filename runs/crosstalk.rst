@@ -260,6 +260,72 @@ missing and where a path of the session with crosstalk is not found without
 it, and the summary fails on a missing or unreadable report, log or delta
 file. These branches were not provoked one by one.
 
+Results on the release 1.4 layouts
+----------------------------------
+
+The release build of commit 02e7572 ran ``make crosstalk`` on its final
+layouts (``make signoff``, reports under ``build/crosstalk/``). Both levels'
+last repairs now repair setup once more with the crosstalk term on, from a
+hook in ``tools/`` that sets the same aim and parts as these sessions; that
+repair took the slice from -0.121 to +0.099 ns and the top from -0.254 to
++0.144 ns in its own session, before routing.
+
+.. list-table:: Worst slack in ns, plain and with crosstalk
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow, plain / with
+     - Hold fast, plain / with
+   * - slice func
+     - 1.5833 / 0.1954
+     - 0.0932 / 0.0461
+   * - slice shift
+     - 26.4193 / 25.1062
+     - 0.0932 / 0.0461
+   * - top func
+     - 1.7167 / 0.6594
+     - 0.1197 / 0.1096
+   * - top shift
+     - 3.6401 / 2.2793
+     - 0.1197 / 0.1029
+   * - top sleep
+     - 1.7167 / 0.6594
+     - 0.1197 / 0.1096
+   * - flat func
+     - 1.5833 / 0.4048
+     - 0.0932 / 0.0411
+   * - flat shift
+     - 3.6401 / 2.3258
+     - 0.0932 / 0.0365
+   * - flat sleep
+     - 1.5833 / 0.4782
+     - 0.0932 / 0.0411
+
+Every path meets setup and hold with crosstalk. The session without
+crosstalk equals plain timing in every mode and corner. The top's
+``gate_pulse`` chain, which missed by 0.392 ns on the 1.3 layout, is not
+among the worst paths any longer.
+
+The ten largest setup deltas are again on the last wires to output ports:
+``res_data`` at the slice (up to 1.001 ns on ``net856``) and ``ahb_rdata``
+at the top (up to 1.269 ns on ``net13949``). The largest hold deltas are
+-0.123 ns at the slice, on the input nets of ``in_bin_q``, and -0.093 ns at
+the top, on nets into ``u_cmd_sync.held_write`` in shift mode:
+
+.. code-block:: text
+
+    # build/crosstalk/hdm_slice/summary.rpt
+      1.0013  launch  func   net856  -> res_data[7]
+      0.9316  launch  shift  net836  -> res_data[18]
+      0.9304  launch  func   net840  -> res_data[21]
+    -0.1232  launch  func   net2607  -> in_bin_q[5]$_DFF_PN0_
+    -0.1198  launch  func   net2598  -> in_bin_q[11]$_DFF_PN0_
+
+    # build/crosstalk/hdm_top/summary.rpt
+      1.2686  launch  func   net13949  -> ahb_rdata[1]
+      1.2325  launch  func   net14495  -> ahb_rdata[19]
+    -0.0925  launch  shift  net14265  -> u_cmd_sync.held_write$_DFFE_PP0P_
+
 Run time
 --------
 
@@ -270,8 +336,10 @@ and flat (slice 17 s, top 32 s, flat 65 s with both extractions), and
 Open
 ----
 
-* The top misses setup by 0.392 ns in func and 0.346 ns in sleep with
-  crosstalk on the 1.3 layout. The fix belongs to the top's layout flow.
+* The top missed setup by 0.392 ns in func and 0.346 ns in sleep with
+  crosstalk on the 1.3 layout. The release 1.4 layouts meet every check with
+  crosstalk, after a setup repair with the crosstalk term in each level's
+  last repair.
 * The crosstalk term is the router's model. It was not compared with a
   circuit simulation of the gate-pulse chain or with another timer.
 * The deltas are taken from the 25 worst paths of each path group with

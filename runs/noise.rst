@@ -56,11 +56,18 @@ slew over 0.6), and gives
 charge-sharing ratio ``Cc / C`` for a fast edge. All aggressors are taken to
 switch together, in the same direction and aligned at their peaks, and their
 parts are added. Couplings to shapes without a net (fill, obstructions) count
-as ground. An aggressor in the same class and behind the same root buffer
-chain as the victim switches only with it, so it is not counted (for example
-two branches of the slice's reset tree). A victim that the timer does not
-reach (no arrival, such as the asynchronous inputs at the top) takes the
-charge-sharing ratio itself.
+as ground. An aggressor in the same class and behind the same root (through
+buffers, inverters and clock gates) as the victim switches only with it, so
+it is not counted, for example two branches of the slice's reset tree or two
+clamp nets of one clamp tree. Tie nets never switch and are not counted
+either. Inputs without a port budget (the asynchronous ones) are given an
+arrival and their hold false paths are taken off in the check's own session,
+so that every victim is timed.
+
+These last three rules were added for release 1.4. The first version of the
+check, whose release 1.3 figures follow, counted clamp nets of one tree
+against each other, counted tie nets as switching, and gave 33 untimed top
+nets the plain charge-sharing ratio.
 
 Where the repair gives its own estimate, the larger figure is reported. The
 check holds every victim net fixed and runs the placement repair once in a
@@ -93,8 +100,8 @@ message::
     FAIL noise: the parasitics hold no couplings (build/noise/negative/no_couplings.spef)
     FAIL noise: cannot read build/noise/negative/none/final.def
 
-Results on the release 1.3 layouts
-----------------------------------
+Results on the release 1.3 layouts, first version of the check
+---------------------------------------------------------------
 
 ``make noise`` took 9 s for the slice and 11 s for the top at 2 threads. The
 router's extraction with pairs puts 113 of the slice's 166 pF of wire in
@@ -244,21 +251,113 @@ is therefore not the cure for this net. Where a stage should take the
 drivers' fix, ``noise_stronger_drivers`` belongs in the repair on extracted
 parasitics, ahead of its legalization, with the nets that the report lists.
 
+Fixes in the flow
+-----------------
+
+The check also names a fix for every net over 0.85 of its margin, aimed at
+0.7 of the margin, in a table that the flow reads (``--fixes``). In order:
+the smallest larger size of the driver that is enough; a ``sg13g2_buf_16``
+beside a driver that cannot grow enough; a repeater halfway along the wire,
+at the first place off the macros near the middle, for a wire that no
+driver holds well enough; for a clock net, whose tree a buffer would
+unbalance, a move to TopMetal1 (``set_net_routing``, in ``tools/``); and for
+a net driven from a port, wider spacing on that net alone. The check runs on
+each level's routed layout, and the last repair makes the fixes it names
+before its own repairs. It runs again on the repaired layout (over 0.85 of
+the margin at both levels), and a noise pass with one more incremental
+route makes those fixes. Each fixed cell is kept from later sizing, and the
+reset depth check allows one level for each buffer put into a reset net.
+
+Two trials showed what not to do. Wider spacing on clock and clamp nets in
+the last repair rerouted them longer, beside other neighbours, and left
+more nets over the margin. Repeaters on clock nets were never tried, since
+they would unbalance the tree.
+
+Results on the release 1.4 layouts
+----------------------------------
+
+The release build of commit 02e7572 ran ``make noise`` on its final layouts
+(``build/noise/slice.rpt``, ``build/noise/top.rpt``). The release 1.3
+column is the same check, as released, on the 1.3 layouts
+(``make noise SLICE_PD_DIR=build/release_1_3/hdm_slice
+TOP_PD_DIR=build/release_1_3/hdm_top
+TOP_SLICE_VIEWS=build/release_1_3/hdm_slice/views
+NOISE_DIR=build/noise/release_1_3``).
+
+.. list-table:: Worst peak as a share of the supply, and nets over the 0.30 margin
+   :header-rows: 1
+
+   * - Level, class
+     - Release 1.3
+     - Release 1.4
+   * - slice, clock
+     - 0.210, 0
+     - 0.246, 0
+   * - slice, reset
+     - 0.660 (router's estimate), 1
+     - 0.220, 0
+   * - slice, scan enable
+     - 0.396, 20
+     - 0.327, 3
+   * - top, clock
+     - 0.348, 1
+     - 0.221, 0
+   * - top, reset
+     - 0.570, 9
+     - 0.281, 0
+   * - top, scan enable
+     - 0.413, 6
+     - 0.245, 0
+   * - top, clamp enable
+     - 0.683, 16
+     - 0.265, 0
+   * - top, power-good input
+     - 0.570, 5
+     - 0.205, 0
+   * - top, gate output
+     - 0.613, 4
+     - 0.242, 0
+
+No reset, clock, clamp-enable, power-good or gate-output net is over the
+margin, and the router's own estimate names no net in the final check at
+either level. Three of the slice's scan-enable nets are over it:
+
+.. code-block:: text
+
+    # build/noise/slice.rpt
+    over scan_enable noise_net5312 bound 0.327: driver noise_repeater5337/X sg13g2_buf_8 (370 ohm), tau 265 ps, load 225.4 fF, coupled 148.2 fF, wire Metal2=11,Metal3=58,Metal4=541,Metal5=716
+    over     fix: sg13g2_buf_16 gives 0.302
+    over scan_enable noise_net5313 bound 0.324: driver noise_repeater5338/X sg13g2_buf_8 (370 ohm), tau 219 ps, load 215.6 fF, coupled 156.2 fF, wire Metal2=36,Metal3=94,Metal4=495,Metal5=509
+    over     fix: sg13g2_buf_16 gives 0.288
+    over scan_enable net2403 bound 0.310: driver rebuffer2407/X sg13g2_buf_16 (189 ohm), tau 221 ps, load 231.2 fF, coupled 153.8 fF, wire Metal2=64,Metal3=408,Metal4=401,Metal5=437
+
+The first two are the output nets of repeaters that the last repair put on
+long scan-enable wires; the noise pass does not fix the nets it creates. For
+the third no place off the macros was found near the middle of its wire.
+``scan_en`` is held low in functional operation, so a glitch there would take
+a scan input into a register for one cycle.
+
+The fixes of the release build, from its logs: the slice's last repair
+upsized 80 drivers and put in one buffer (on a reset net), three repeaters
+and wider spacing on the ``clk`` port net, and its noise pass upsized 2 and
+put in 2 repeaters. The top's last repair upsized 60 drivers and put in 6
+buffers and 6 repeaters, moved ``clknet_10_0_0_clk`` to TopMetal1 and gave
+``hresetn`` wider spacing, and its noise pass upsized 3 and put in 4
+repeaters. Both levels' global routes ended without overflow, and the
+slice's reset depth rose from 9 to 10 on 811 of its 1,818 reset pins.
+
 Unchecked and open
 ------------------
 
 * The receivers' switching threshold was not measured by circuit simulation.
   The margin rests on the library's 50% threshold and the allowances above.
-* The repair's estimate names only the worst net it cannot cure, so it covers
-  one net of the slice's reset class and none at the top. The lumped bound
-  is far below it on that net, and the cause of the difference is not known.
+* The router's estimate names only the worst net it cannot cure. On the 1.3
+  slice the lumped bound was far below it on that net (0.124 against 0.66),
+  and the cause of the difference is not known.
 * The lumped bound does not follow the victim's resistance along the wire, so
   a far segment with a higher local share of coupling can see more than the
   bound. The wire-delay term offsets this only in part.
-* 43 reset and 5 power-good nets at the top are untimed and take the
-  charge-sharing ratio, so 33 of the 74 listed nets may be false alarms.
 * Timing windows are not used: every aggressor may switch at any time.
-* Stronger drivers were not tried on a layout. Their cost in area, placement
-  and the slice's full pin channels is not known.
-* Overflow of the trial's incremental global route was not read: the route
-  printed no overflow figure.
+* Three scan-enable nets of the 1.4 slice stay over the margin (above).
+* The spacing trial on the 1.3 slice did not read the overflow of its
+  incremental global route, which printed no figure.
