@@ -356,6 +356,92 @@ put into a net of ample slack, and ``make eco-trial-slice-signoff`` and
 ``make eco-trial-top-signoff`` run the checks above on the result. The trial
 of release 1.2 is recorded in the run record Metal-only change trial.
 
+Crosstalk, noise and current density
+------------------------------------
+
+The sign-off command times every coupling capacitance as load to ground and
+judges neither noise nor current density. The block's own checks, run by the
+release build on its final layouts, cover them as follows.
+
+Crosstalk on timing. Each level is extracted again with its couplings kept
+as pairs of nets, with the grounded part equal to sign-off's, and every mode
+is timed twice in the router: once plain, and once with its crosstalk term
+alone, at the slow corner for setup and the fast corner for hold. Late edges
+count only neighbours whose timing windows overlap them, and early edges
+count every neighbour as switching the same way at the worst moment. Every
+path of release 1.4 meets with crosstalk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow, plain / with crosstalk (ns)
+     - Hold, fast, plain / with crosstalk (ns)
+   * - ``hdm_slice``
+     - +1.583 / +0.195
+     - +0.093 / +0.046
+   * - ``hdm_top``
+     - +1.717 / +0.659
+     - +0.120 / +0.103
+   * - flat
+     - +1.583 / +0.405
+     - +0.093 / +0.037
+
+The timing models and the hand-off parasitics carry no crosstalk. The
+largest deltas lie on the last wires to the output ports (up to 1.27 ns on
+``ahb_rdata`` at the top and 1.00 ns on ``res_data`` in the slice), so a chip
+that routes its own wires beside these pins must time its side of them with
+crosstalk as well.
+
+Noise on quiet nets. The resets, clocks, scan enables, clamp enables, the
+``pwr_good`` input path and the ``gate_pulse`` output are checked for the
+glitch that switching neighbours can put on them while they are quiet. Each
+net's peak is bounded from its driver's drive table, its load and wire delay
+and its aggressors' couplings and fastest slews at the fast corner, all
+aggressors switching together. Nets of the victim's own tree and tie nets are
+not counted as aggressors. The margin is 0.30 of the supply, from the
+library's 50% threshold less 0.1 for the droop that the decap allows and 0.1
+for the error of the model. No glitch was simulated. In release 1.4 no reset,
+clock, clamp-enable, power-good or gate-output net is over the margin (worst
+0.281, on ``hresetn`` at the top); three scan-enable nets inside the slice are
+at 0.310 to 0.327. The chip should keep its own wires off the block's reset,
+clock and clamp pins, and drive ``rst_n``, ``hresetn``, ``scan_en`` and
+``pwr_good`` with at least a ``sg13g2_buf_4`` or its equal, as the block's
+constraints assume.
+
+Current density. Every piece of both levels' grids was held to the DC limits
+of the SG13G2 process specification (Maximum Current Densities), metals per
+width and vias per cut with the cuts of each stack counted from the layout,
+at 1.25 times the transform window's power at the typical corner. The four
+slices' current is included at the top, through the TopMetal2 straps and
+the TopVia2 arrays on the slices' TopMetal1 supply pins. Nothing exceeds its
+limit. The highest uses are the top's taps over the slices, counted as if a
+tap's whole current entered one 10 um TopMetal2 strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tap current, most
+     - Worst use of a limit
+   * - ``VDD``
+     - 7.2 mA
+     - 10.6% (Metal1 rails)
+   * - ``VDD_SW``
+     - 40.0 mA
+     - 25.0% (tap), 13.3% inside the slice
+   * - ``VSS``
+     - 71.9 mA
+     - 45.0% (tap), 16.6% inside the slice
+
+The kit's limits hold at 105 C. At the 125 C corner about half the current
+gives the same lifetime (assumed constants, not the kit's), and every use
+stays under 50%. A chip grid that feeds a tap must carry that tap's current
+within its own limits. The clock trunks' RMS current, held to the DC limit
+of their metal and of one via cut as the team's own rule, is over that rule
+on the slice's ``clock_root`` (0.76 mA) and the top's ``clknet_1_0_0_hclk``
+(0.43 mA). The kit gives no RMS limit.
+
 Obligations of the chip
 -----------------------
 
@@ -378,8 +464,8 @@ The block leaves these to the chip, and its sign-off does not cover them:
 Sign-off figures
 ----------------
 
-The figures of release 1.3 come from one ``make signoff`` from a clean
-checkout of commit 4c25751, on the kit's views, whose whole sign-off runs
+The figures of release 1.4 come from one ``make signoff`` from a clean
+checkout of commit 02e7572, on the kit's views, whose whole sign-off runs
 passed at both levels. The release notes list the rest.
 
 .. list-table::
@@ -389,23 +475,23 @@ passed at both levels. The release notes list the rest.
      - ``hdm_slice``
      - ``hdm_top``
    * - Setup slack, slow corner (ns)
-     - +1.097
-     - +1.395
+     - +1.584
+     - +1.718
    * - Hold slack, fast corner (ns)
-     - +0.089
-     - +0.114
+     - +0.093
+     - +0.120
    * - Flat timing, worst setup and hold (ns)
      - 
-     - +1.097 slow, +0.092 fast
+     - +1.583 slow, +0.093 fast
    * - Static IR drop
-     - ``VDD_SW`` 0.109%, ``VSS`` 0.084%
-     - ``VDD`` 0.153%, ``VDD_SW`` 0.398%, ``VSS`` 0.345%
+     - ``VDD_SW`` 0.072%, ``VSS`` 0.092%
+     - ``VDD`` 0.198%, ``VDD_SW`` 0.398%, ``VSS`` 0.344%
    * - Power in the transform window (mW)
-     - 52.3
-     - 230.0 with the slices
+     - 52.1
+     - 229.2 with the slices
    * - Decap (estimate)
      - 3.52 nF on ``VDD_SW``
      - 1.41 nF on ``VDD``
    * - Clock-pin slew, typical (ps)
-     - 105
-     - 110
+     - 93
+     - 107

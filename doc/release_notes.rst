@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 rebuilds both layouts with a flow that times them as sign-off
+does, and adds three analyses that the sign-off command does not make:
+crosstalk on timing, crosstalk noise on quiet nets, and current density in
+the supply grids. What they found was fixed in the flow, and the release
+build runs them on its final layouts. The function, the ports, the
+registers, the bench, the view set and both outlines are those of release
+1.3, which still builds from commit 4c25751. Its figures come from one
+``make signoff`` from a clean checkout of commit 02e7572 with an empty build
+folder at ``THREADS=4``, which rebuilt both levels from the RTL, ran the
+whole sign-off of each level with ``--record``, flat timing, the stricter
+antenna deck, every netlist check and the hand-off, and then the crosstalk,
+noise and grid checks. The release runs (``signoff run --release``, each
+level in its own output folder) followed on the same build. The changes are
+recorded in the run record Release 1.4.
+
+Signed off in 1.4
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hdm_slice``
+     - ``hdm_top``
+   * - Sign-off run, whole
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Sign-off run, release
+     - RELEASE_SLICE
+     - RELEASE_TOP
+   * - Setup slack, slow corner, func (ns)
+     - +1.584
+     - +1.718
+   * - Hold slack, fast corner (ns)
+     - +0.093
+     - +0.120
+   * - Setup slack, slow corner, shift (ns)
+     - +26.52
+     - +3.641
+   * - Cells after synthesis, placed with spares
+     - 6,326, 9,687
+     - 13,605, 18,012
+   * - Spare groups, cells
+     - 10, 140 (40 diodes)
+     - 18, 252 (72 diodes)
+   * - Decap cells, capacitance (estimate)
+     - 74,219, 3.52 nF on ``VDD_SW``
+     - 30,627, 1.41 nF on ``VDD``
+   * - Utilization with spares, and with decap too
+     - 54.18%, 94.6%
+     - 81.20%, 84.3%
+   * - Frame, workload run (cycles)
+     - 22,576
+     - 22,576
+   * - Power in the transform window (mW), leakage (uW)
+     - 52.1, 64
+     - 229.2 (slices 4 x 52.1), 27
+   * - Static IR drop
+     - VDD_SW 0.072%, VSS 0.092%
+     - VDD 0.198%, VDD_SW 0.398%, VSS 0.344%
+   * - Clock-pin slew, typical (ps)
+     - 93.3
+     - 106.6
+
+The project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - The flow's final timing against sign-off, no crosstalk
+     - slice +1.5833/+0.0932 ns against +1.5841/+0.0930 ns; top setup +1.717 against +1.718 ns
+   * - Crosstalk on timing (``make crosstalk``), setup slow / hold fast
+     - slice +0.195 / +0.046 ns, top +0.659 / +0.103 ns, flat +0.405 / +0.037 ns, every mode met
+   * - Crosstalk noise (``make noise``), margin 0.30 of the supply
+     - no reset, clock, clamp-enable, power-good or gate-output net over it; three scan-enable nets of the slice at 0.310 to 0.327
+   * - Grid current density (``make em``), 1.25 x the transform window's power
+     - every piece within the process specification's limit; worst 45.0% (top ``VSS`` tap), 16.6% in the slice
+   * - One view set in every stage (``flow/check_liberty.py``)
+     - 157 Liberty reads, one file for each view, all from the kit
+   * - Flat timing, every mode at both corners, one session each
+     - met: setup +1.583 ns slow, hold +0.093 ns fast; spectra and scan inputs +0.398 and +0.439 ns of hold fast
+   * - Slice reset tree
+     - depth 9 to 10 at the 1,818 reset pins (one buffer against noise), limit 10
+   * - Decap of the final layouts
+     - 74,219 cells and 3520.0 pF in the slice, 30,627 and 1410.1 pF at the top, each at or above its target
+   * - Stricter antenna deck on the merged GDS
+     - 0 markers
+   * - Netlist checks (clamps and UPF, spares, power cycle, BIST, scan flush, four-state reset)
+     - 13 clamp and UPF items; 28 spare groups; RUN PASS in both power-cycle runs; BIST PASS on all 16 macros; 21 chains with 0 wrong bits; reset four-state pass on RTL and netlist
+   * - Views check and hand-off SDC check
+     - views check 10 passed, 0 failed; hand-off SDC passed at three corners
+
+Changes against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flow times what sign-off times. Every slice stage times sign-off's
+  func and shift modes at both corners, and a scan mode (the shift
+  constraints with ``scan_en`` free) bounds ``scan_en``'s tree at the
+  tester's period. The repairs on extracted wires at both levels read
+  sign-off's extractor on a DEF of their layout, and every stage reads the
+  constraints again after its parasitics (run record Flow and sign-off
+  agreement).
+* Crosstalk. Each level's last repair repairs setup once more with the
+  router's crosstalk term on and its other aimed factors off.
+* Noise. The noise check of the routed layout, and again of the repaired
+  one, names a larger driver, a buffer beside the driver, a repeater halfway
+  along the wire, a move to TopMetal1 for a clock, or wider spacing for a
+  net driven from a port. The last repair and a noise pass after it make
+  those fixes, and keep them from later sizing.
+* ``make signoff`` runs ``make crosstalk``, ``make noise`` and ``make em``
+  after the hand-off. Crosstalk timing and grid current density fail the
+  build.
+
+Corrections to release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.3 left the slice's 0.6 ns between its last repair and sign-off
+  unexplained. On the 1.3 layout it was 0.42 ns: 0.39 ns from ``scan_en``
+  paths that only the flow timed, 0.11 ns from the layout tool's extraction,
+  and 3 ps of hold from the time the constraints were read.
+* Release 1.3 listed the reset tree's crosstalk as unanalysed. By this
+  release's check its worst net was at 0.66 of the supply by the router's
+  estimate, and 21 slice and 41 top nets were over the margin.
+
+Open in 1.4
+~~~~~~~~~~~
+
+Nothing is listed as pending, and nothing is open at the release bars. These
+items stand outside what the sign-off command judges:
+
+* METAL_ONLY_NOTE
+* Three scan-enable nets of the slice are over the noise margin, by at most
+  0.027 of the supply.
+* The noise figures are the project's own bounds against a margin chosen
+  here; no glitch was simulated and timing windows are not used. The
+  crosstalk term is the router's model, and flat crosstalk timing sees no
+  wire neighbours across the slice's edge.
+* The clock trunks' RMS current is over the team's own rule on the slice's
+  ``clock_root`` and the top's ``clknet_1_0_0_hclk``. The kit gives no RMS
+  limit.
+* The kit's current limits hold at 105 C, and their derating to 125 C rests
+  on assumed constants. The SRAMs' internal grids are not analysed.
+* The decap capacitance is an estimate, and the 120 mV allowance was chosen
+  here.
+* The kit's extra DRC rules at the top, and the density rules and metal fill
+  at both levels, were not run.
+* The slice's worst hold is an input port path under its port budget.
+* The mutants that survive the locked bench are those of release 1.3.
+* Two crossings are taken by the sign-off command on their written reasons
+  alone: ``hresetn`` and the scan inputs.
+* The hand-off SDC's output delays are numbers.
+* The IR drop at 1.25 times the power is scaled, not run.
+* The gate-level power-cycle run takes one fall of ``pwr_good`` in a stalled
+  readout.
+
 Release 1.3
 -----------
 

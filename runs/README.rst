@@ -360,6 +360,46 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 54.13% slice utilization
      - release_1_3.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
+   * - slice
+     - make correlation on the release 1.3 slice: the flow's old terms and sign-off's, one at a time
+     - timing only
+     - +0.676 flow, +1.097 sign-off's terms
+     - 
+     - +0.099, +0.088
+     - 
+     - 
+     - 
+     - correlation.rst
+   * - both
+     - crosstalk, noise and grid current checks on copies of the release 1.3 layouts
+     - top misses setup with crosstalk (-0.392); 21 slice and 41 top nets over the noise margin; every grid piece within its limit
+     - +0.390, -0.392 with crosstalk
+     - 
+     - +0.031, +0.096 with crosstalk
+     - 
+     - 
+     - 
+     - crosstalk.rst, noise.rst, em.rst
+   * - both
+     - clean checkout of 6f18969, make signoff with --record
+     - slice sign-off grid FAIL (28,688 fill supply pins off their nets, because a noise buffer had marked the supply nets dont_touch); stopped there, fixed in 02e7572
+     - +1.584
+     - 0
+     - +0.093
+     - 0
+     - 
+     - 
+     - release_1_4.rst
+   * - both
+     - release 1.4 build: make signoff from a clean checkout of 02e7572, with --record, then crosstalk, noise and grid current
+     - SIGNOFF PASS at both levels; crosstalk and grid checks pass; RELEASE_ROW
+     - +1.584, +1.718 (+0.195, +0.659 with crosstalk)
+     - 0
+     - +0.093, +0.120 (+0.046, +0.103 with crosstalk)
+     - 0
+     - 0
+     - 54.18% slice utilization
+     - release_1_4.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

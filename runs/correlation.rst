@@ -150,29 +150,34 @@ Release 1.4
      - +0.676
      - +1.097
      - +1.5833
-     - SIGNOFF_SLICE_SETUP
+     - +1.5841
    * - slice, hold
      - +0.099
      - +0.089
      - +0.0932
-     - SIGNOFF_SLICE_HOLD
+     - +0.0930
    * - top, setup
      - +1.362
      - +1.395
      - +1.717
-     - SIGNOFF_TOP_SETUP
+     - +1.7185
    * - top, hold
      - +0.115
      - +0.114
      - +0.104
-     - SIGNOFF_TOP_HOLD
+     - +0.1195
 
 For release 1.3 the flow's figure is the last repair's own reading of its
 result. For release 1.4 it is the flow's final report (``6_report.log`` and
 ``final_report.log``), which reads the layout as the last repair does but
 after the noise pass that follows it. The slice's last repair itself read
 +1.595/+0.049 ns before and +1.583/+0.093 ns after its edits. The gap to
-sign-off is under 1 ps at both levels, against 1% of the period (96 ps).
+sign-off is under 1 ps on the slice and on the top's setup, against 1% of
+the period (96 ps). The top's flow reads its hold in its layout mode, which
+keeps 0.3 ns more hold on the inputs that flat timing reads against an
+earlier clock (``flow/top/layout.sdc``), so its +0.104 ns is 16 ps under
+sign-off's func reading by design; in func the same session reads +0.1197 ns
+(``build/crosstalk/hdm_top``, plain), 0.2 ps from sign-off.
 
 On the rebuilt slice the named path reads +1.6180 ns in every session with
 sign-off's parasitics and +1.5230 ns with the layout tool's own

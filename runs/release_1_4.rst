@@ -27,7 +27,12 @@ The work went in the order that the plan's review asked for:
    crosstalk term in each level's last repair, and noise fixes ahead of it
    and in a noise pass after it.
 #. The release build, whose figures are below. It ran the three analyses
-   on its final layouts.
+   on its final layouts. An earlier release build, of commit 6f18969, was
+   stopped when the slice's sign-off failed its grid check: a buffer that
+   the noise fixes put beside a reset driver had marked every net on its
+   pins ``dont_touch``, the supply nets included, so ``global_connect`` left
+   the fill of the last repair off the grid. Commit 02e7572 keeps only the
+   buffer's signal nets.
 #. The metal-only trial on copies of this build's final databases (run
    record Metal-only change trial).
 
