@@ -32,8 +32,8 @@ Signed off in 1.4
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Sign-off run, release
-     - RELEASE_SLICE
-     - RELEASE_TOP
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
    * - Setup slack, slow corner, func (ns)
      - +1.584
      - +1.718

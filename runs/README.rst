@@ -392,7 +392,7 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - release_1_4.rst
    * - both
      - release 1.4 build: make signoff from a clean checkout of 02e7572, with --record, then crosstalk, noise and grid current
-     - SIGNOFF PASS at both levels; crosstalk and grid checks pass; RELEASE_ROW
+     - SIGNOFF PASS at both levels; crosstalk and grid checks pass; release runs PASS (32 checks each)
      - +1.584, +1.718 (+0.195, +0.659 with crosstalk)
      - 0
      - +0.093, +0.120 (+0.046, +0.103 with crosstalk)

@@ -29,7 +29,7 @@ from one `make signoff` from a clean checkout of commit 02e7572 with an empty bu
 `--record` (report excerpts in `runs/slice/signoff_hdm_slice.txt` and
 `runs/top/signoff_hdm_top.txt`). It also ran flat timing, the stricter antenna deck, every
 netlist check, `make handoff`, and the crosstalk, noise and grid checks. `signoff run
---release` then passed at both levels on the same build (SIGNOFF PASS, RELEASE_CHECKS checks
+--release` then passed at both levels on the same build (SIGNOFF PASS, 32 checks
 each), each in its own output folder (`runs/release.txt`). Setup is timed at the slow corner
 (slow_1p08V_125C) and hold at the fast corner (fast_1p32V_m40C), each with its own extracted
 parasitics and 5% derates. The changes against release 1.3 are recorded in
