@@ -1,6 +1,8 @@
 # Sourced by the level's script, which opens the final database with its
 # parasitics and sets eco_out, eco_fill, eco_bottom and eco_top.
 
+source $::env(ECO_ROUTE_TCL)
+
 proc lap {label} {
     set now [clock milliseconds]
     puts [format "eco time: %-22s %7.1f s" $label [expr {($now - $::eco_clock) / 1000.0}]]
@@ -20,11 +22,57 @@ proc net_pins {net} {
     list $driver $loads
 }
 
+proc distance {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc drop_wire {net} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+proc route_touched {label} {
+    global_route -end_incremental
+    lap "$label global_route"
+    eco_detailed_route $::eco_bottom $::eco_top $::eco_out/${label}_drc.rpt
+    lap "$label detailed_route"
+}
+
+# touched nets that break the antenna rule, each checked alone
+proc antenna_nets {nets label} {
+    set count [check_antennas -verbose -report_file $::eco_out/${label}_antennas.rpt]
+    set violating {}
+    foreach net $nets {
+        if {[check_antennas -net [$net getName]]} {
+            lappend violating $net
+        }
+    }
+    puts "eco: $label antenna violations $count, on touched nets: [lmap net $violating {$net getName}]"
+    lap "$label check_antennas"
+    return $violating
+}
+
+proc report_lengths {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        set length 0
+        if {$wire ne "NULL"} {
+            set length [expr {double([$wire getLength]) / $::units}]
+        }
+        puts [format "eco: routed %-40s %8.1f um" [$net getName] $length]
+    }
+}
+
 set ::eco_clock [clock milliseconds]
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+set ::units [$block getDbUnitsPerMicron]
 set min_slack $::env(ECO_MIN_SLACK)
 set max_loads $::env(ECO_MAX_LOADS)
+set fix $::env(ECO_FIX)
+set spare_distance [expr {round($::env(ECO_SPARE_DISTANCE) * $::units)}]
 
 # spare buffers still on their tie
 set spares {}
@@ -39,8 +87,12 @@ puts "eco: [llength $spares] spare buffers on their tie"
 
 # Candidate nets have one cell driver, a few cell loads and plain names, carry
 # no clock and no scan, are not kept, and have the setup and hold slack given.
-# The one nearest to a spare buffer is taken.
-set best {}
+# Each spare buffer is paired with the nearest candidate whose driver lies at
+# least ECO_SPARE_DISTANCE away, and the pairs are tried nearest first.
+set pairs {}
+foreach spare $spares {
+    dict set pairs [$spare getName] {}
+}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
@@ -70,73 +122,129 @@ foreach net [$block getNets] {
         if {$hold ne "" && $hold ne "INF"} { set worst_hold [expr {min($worst_hold, $hold)}] }
     }
     if {$worst_setup < $min_slack || $worst_hold < 0.1 || $worst_setup > 1e8} continue
-    lassign [[$driver getInst] getLocation] x y
+    set here [[$driver getInst] getLocation]
     foreach spare $spares {
-        lassign [$spare getLocation] sx sy
-        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net $spare $worst_setup $worst_hold]
+        set gap [distance $here [$spare getLocation]]
+        if {$gap < $spare_distance} continue
+        set best [dict get $pairs [$spare getName]]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            dict set pairs [$spare getName] [list $gap $name [$spare getName] $worst_setup $worst_hold]
         }
     }
 }
-if {$best eq ""} {
-    error "eco: no net with [format %.1f $min_slack] ns of setup slack near a spare buffer"
+set candidates [lsort -integer -index 0 [lsearch -all -inline -not [dict values $pairs] {}]]
+if {![llength $candidates]} {
+    error "eco: no net with [format %.1f $min_slack] ns of setup slack and a spare buffer $::env(ECO_SPARE_DISTANCE) um or more away"
 }
-lassign $best distance net spare setup hold
-set name [$net getName]
-set tie [[$spare findITerm A] getNet]
-lassign [net_pins $net] driver loads
-puts [format "eco: net %s, driver %s, %d loads, setup %.3f ns, hold %.3f ns" $name \
-    [[$driver getInst] getName]/[[$driver getMTerm] getName] [llength $loads] $setup $hold]
-puts [format "eco: spare %s, %.1f um from the driver" [$spare getName] [expr {double($distance) / $units}]]
 lap select
 
 # The buffer is taken off its tie, its input joins the net and its output
 # drives the old loads on a new net. No placement command runs, so every cell
 # and the fill stay where they are.
-global_route -start_incremental
-unset_dont_touch [get_cells [$spare getName]]
-unset_dont_touch [get_nets [$tie getName]]
-set output_net [odb::dbNet_create $block ${name}_eco]
-[$spare findITerm A] disconnect
-[$spare findITerm A] connect $net
-foreach load $loads {
-    $load disconnect
-    $load connect $output_net
+proc insert_spare {net spare} {
+    set name [$net getName]
+    set tie [[$spare findITerm A] getNet]
+    lassign [net_pins $net] driver loads
+    unset_dont_touch [get_cells [$spare getName]]
+    unset_dont_touch [get_nets [$tie getName]]
+    set output_net [odb::dbNet_create [ord::get_db_block] ${name}_eco]
+    [$spare findITerm A] disconnect
+    [$spare findITerm A] connect $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $output_net
+    }
+    [$spare findITerm X] connect $output_net
+    set touched [list $net $output_net $tie]
+    foreach touched_net $touched {
+        drop_wire $touched_net
+    }
+    return $touched
 }
-[$spare findITerm X] connect $output_net
-set touched [list $net $output_net $tie]
-foreach touched_net $touched {
-    if {[$touched_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$touched_net getWire]
+
+# With a fix to try, a pair is kept only if its new route breaks the antenna
+# rule, and each other pair is taken back with its wiring. Objects are found
+# again by name after each try, since taking one back renews the database.
+set tries 0
+foreach candidate $candidates {
+    lassign $candidate gap net_name spare_name setup hold
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set spare [$block findInst $spare_name]
+    incr tries
+    lassign [net_pins $net] driver loads
+    puts [format "eco: try %d, net %s, driver %s, %d loads, setup %.3f ns, hold %.3f ns" $tries [$net getName] \
+        [[$driver getInst] getName]/[[$driver getMTerm] getName] [llength $loads] $setup $hold]
+    puts [format "eco: try %d, spare %s, %.1f um from the driver" $tries [$spare getName] [expr {double($gap) / $::units}]]
+    if {$fix ne "none"} {
+        eco_try_begin
+    }
+    global_route -start_incremental
+    set touched [insert_spare $net $spare]
+    puts "eco: touched nets [lmap touched_net $touched {$touched_net getName}]"
+    lap edit
+    route_touched eco
+    set violating [antenna_nets $touched eco]
+    report_lengths $touched
+    if {$fix eq "none"} break
+    if {[llength $violating]} {
+        eco_try_end 1
+        break
+    }
+    eco_try_end 0
+    lap "take back"
+    if {$tries >= $::env(ECO_TRIES)} {
+        error "eco: none of $tries pairs breaks the antenna rule, so there is nothing for the $fix to mend"
     }
 }
-puts "eco: touched nets [lmap touched_net $touched {$touched_net getName}]"
-lap edit
+if {$fix ne "none" && ![llength $violating]} {
+    error "eco: none of $tries pairs breaks the antenna rule, so there is nothing for the $fix to mend"
+}
 
-global_route -end_incremental
-lap global_route
-
-detailed_route -bottom_routing_layer $eco_bottom -top_routing_layer $eco_top \
-    -output_drc $eco_out/eco_drc.rpt -or_seed 1
-lap detailed_route
-
-# An antenna violation on a touched net is mended with a spare diode of the
-# nearest group or with a jumper to a higher metal, never with new diodes.
-set violations [check_antennas -report_file $eco_out/eco_antennas.rpt]
-puts "eco: antenna violations $violations"
-lap check_antennas
+# A touched net that breaks the rule gets the open diode of the spare group
+# nearest to its gates, or a jumper that keeps its wire to ECO_JUMPER_LAYERS.
+# Only that net is routed again.
+set used [list [$spare getName]]
+if {$fix ne "none"} {
+    global_route -start_incremental
+    foreach net $violating {
+        if {$fix eq "diode"} {
+            set gates {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend gates [[$iterm getInst] getLocation]
+                }
+            }
+            set nearest {}
+            foreach inst [$block getInsts] {
+                if {![regexp {^spare_\d+_diode_\d+$} [$inst getName]] || [[$inst findITerm A] getNet] ne "NULL"} continue
+                foreach gate $gates {
+                    set gap [distance $gate [$inst getLocation]]
+                    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+                        set nearest [list $gap $inst]
+                    }
+                }
+            }
+            lassign $nearest gap diode
+            unset_dont_touch [get_cells [$diode getName]]
+            [$diode findITerm A] connect $net
+            lappend used [$diode getName]
+            puts [format "eco: diode %s on %s, %.1f um from its nearest gate" [$diode getName] [$net getName] \
+                [expr {double($gap) / $::units}]]
+        } else {
+            eco_net_layers [$net getName] $::env(ECO_JUMPER_LAYERS)
+            puts "eco: jumper on [$net getName], its wire kept to $::env(ECO_JUMPER_LAYERS)"
+        }
+        drop_wire $net
+    }
+    lap $fix
+    route_touched $fix
+    set left [antenna_nets $touched $fix]
+    report_lengths $violating
+}
+puts "eco: spares used $used"
 
 write_def $eco_out/final.def
 write_verilog -remove_cells $eco_fill $eco_out/final.v
 write_db $eco_out/6_final.odb
 lap write
-
-foreach touched_net $touched {
-    set wire [$touched_net getWire]
-    set length 0
-    if {$wire ne "NULL"} {
-        set length [expr {double([$wire getLength]) / $units}]
-    }
-    puts [format "eco: routed %-40s %8.1f um" [$touched_net getName] $length]
-}
