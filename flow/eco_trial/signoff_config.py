@@ -14,12 +14,16 @@ text = open(arguments.config).read()
 # every build file of the level, its slices' views included, from the release's copy
 text = text.replace('"build/hdm_', '"build/eco_trial/release/hdm_')
 
-# the changed layout, judged against the release's synthesized netlist
-changed = 'build/eco_trial/%s' % arguments.level
+# the changed layout, judged against the release's synthesized netlist; a
+# variant's folder is given with -D eco_layout=FOLDER
 for key in ('def', 'gds'):
-    text, count = re.subn(r'^%s = ".*"$' % key, '%s = "%s/final.%s"' % (key, changed, key), text, count=1, flags=re.M)
+    text, count = re.subn(r'^%s = ".*"$' % key, '%s = "$eco_layout/final.%s"' % (key, key), text, count=1, flags=re.M)
     if count != 1:
         raise SystemExit('%s: no files.%s to replace' % (arguments.config, key))
+layout = 'eco_layout = "build/eco_trial/%s"' % arguments.level
+text, count = re.subn(r'^\[vars\]$', '[vars]\n' + layout, text, count=1, flags=re.M)
+if not count:
+    text = text.rstrip('\n') + '\n\n[vars]\n' + layout + '\n'
 
 layers = ', '.join('"%s"' % layer for layer in arguments.frozen_layers)
 frozen = f'''
