@@ -1,8 +1,9 @@
 # routing steps of the metal-only change
 
-# The router cures antenna violations by itself at the end of a route, and
-# may add diodes or repeaters to do so. Those are new cells in the base
-# layers, so the cure is left out here and check_antennas decides.
+# The router cures antenna violations by itself at the end of a route, with a
+# jumper or with new diodes or repeaters, and the last two are new cells in
+# the base layers. The cure is left out, so that check_antennas sees the
+# violation and the change picks its own cure.
 proc eco_detailed_route {bottom top drc_report} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
         -output_drc $drc_report -or_seed 1 -skip_antennas
