@@ -324,12 +324,29 @@ A change is made on the final database of the level that holds the logic:
 #. The design is routed incrementally: ``global_route -start_incremental``
    before the first edit, ``odb::dbWire_destroy`` on the wire of every
    touched net (tie nets included), ``global_route -end_incremental`` and
-   ``detailed_route`` with the level's routing layers.
-#. ``check_antennas`` is run on the routed layout. Antenna repair must not
-   be run, because the diodes that it inserts are new cells in the base
-   layers. A touched net that breaks the rule is connected to a spare diode
-   of the nearest group, or its long run is moved up to a higher metal with
-   a jumper, and only that net is routed again.
+   ``detailed_route`` with the level's routing layers. The router's own
+   antenna cure must be turned off for this route, because it can add
+   repeaters, which are new cells in the base layers, and because a cure of
+   its own hides from ``check_antennas`` which net broke the rule. The
+   option is named in the tools' notes (Tools, Metal-only change).
+#. ``check_antennas`` is run on the routed layout, and each touched net is
+   checked alone with ``check_antennas -net``. Antenna repair must not be
+   run, because the diodes that it inserts are new cells in the base layers.
+   A touched net that breaks the rule is cured in one of two ways, each in a
+   new incremental session that destroys the wire of that net alone:
+
+   * Spare diode. The open diode of the group nearest to the net's gate
+     pins is taken off ``dont_touch`` and its pin ``A`` is connected to the
+     net. Where the net is the spare's own input, that group is the spare's
+     own.
+   * Jumper. The net is given a routing layer range above the layer that
+     breaks the rule, so that its long run is moved up to a higher metal.
+     Only the ways into its pins stay below. The range must lie within the
+     level's routing layers, which in the slice leaves Metal5 alone above
+     Metal4.
+
+   ``check_antennas`` is run again after the second route, and must find
+   nothing on the touched nets.
 #. The final DEF, netlist, parasitics and GDS are written as for a release,
    the GDS by the level's own merge.
 
@@ -341,20 +358,28 @@ The changed layout is then checked as follows:
   ``pin_order`` and ``outline`` are kept as well, and the layers above the
   routing (TopVia1 and TopMetal1 in the slice, TopVia2 and TopMetal2 at the
   top) are listed under ``layers``. An XOR of both GDS files layer by layer
-  shows which layers changed, and must find nothing on a base layer.
+  shows which layers changed, and must find nothing on a base layer. The
+  tape-out GDS for the XOR is merged again from the tape-out DEF by the same
+  merge and with the same slice GDS as the changed one, because a GDS that
+  was merged at another time can differ in the slices and in the base layers.
 * The netlist is proved equal to the changed RTL, and the whole sign-off
   runs (routing, antenna, DRC, LVS, slack, electrical, clocks).
-* The netlist checks run with the used spares named in ``SPARES_USED``, so
-  the spare check holds the unused groups as before. On a release 1.2
-  layout, whose groups have no diodes, ``SPARE_DIODES=0`` is given as well.
+* The netlist checks run with the used spares, diodes included, named in
+  ``SPARES_USED``, so the spare check holds the unused groups as before. On
+  a release 1.2 layout, whose groups have no diodes, ``SPARE_DIODES=0`` is
+  given as well.
 * Where a spare flop was used, the clock tree is checked again at every
   corner and mode.
 
 ``make eco-trial-slice`` and ``make eco-trial-top`` go through these steps on
 a copy of a release build, named by ``ECO_RELEASE``, with one spare buffer
 put into a net of ample slack, and ``make eco-trial-slice-signoff`` and
-``make eco-trial-top-signoff`` run the checks above on the result. The trial
-of release 1.2 is recorded in the run record Metal-only change trial.
+``make eco-trial-top-signoff`` run the checks above on the result. With
+``ECO_FIX=diode`` or ``ECO_FIX=jumper`` the spare is taken far enough from the
+net's driver that the new route breaks the antenna rule, and the violation
+is cured as in step 5. ``make eco-trial-spares`` runs the spare check on both
+changed netlists. The trials of release 1.2 and 1.4 are recorded in the run
+record Metal-only change trial.
 
 Obligations of the chip
 -----------------------
