@@ -40,7 +40,7 @@ eco-trial-configs:
 eco_slice = $(ECO_DIR)/hdm_slice$(eco_variant)
 eco_slice_release = $(ECO_DIR)/release/hdm_slice
 
-eco-trial-slice: flow/eco_trial/eco.tcl flow/eco_trial/slice.tcl flow/eco_trial/compare_gds.py
+eco-trial-slice: flow/eco_trial/eco.tcl flow/eco_trial/slice.tcl flow/eco_trial/compare_gds.py flow/eco_trial/rerouted_nets.py
 	rm -rf $(eco_slice) $(eco_slice_release) && mkdir -p $(eco_slice) $(eco_slice_release)
 	cp -r $(addprefix $(ECO_RELEASE)/hdm_slice/,6_final.odb final.def final.gds final.v synth.v \
 	    final_slow.spef final_fast.spef views) $(eco_slice_release)/
@@ -48,6 +48,8 @@ eco-trial-slice: flow/eco_trial/eco.tcl flow/eco_trial/slice.tcl flow/eco_trial/
 	    $(eco_route) ECO_SPARE_DISTANCE=$(ECO_SLICE_DISTANCE) ECO_JUMPER_LAYERS=$(ECO_SLICE_JUMPER) \
 	    $(call layout,$(eco_slice)/eco.log,flow/eco_trial/slice.tcl))
 	grep '^eco' $(eco_slice)/eco.log
+	python3 flow/eco_trial/rerouted_nets.py $(eco_slice_release)/final.def $(eco_slice)/final.def > $(eco_slice)/nets.rpt
+	tail -1 $(eco_slice)/nets.rpt
 	$(call eco_timed,$(eco_slice),gds,$(slice_env) python3 flow/slice/merge_gds.py $(eco_slice)/final.def $(eco_slice)/final.gds \
 	    > $(eco_slice)/final_gds.log 2>&1 || { cat $(eco_slice)/final_gds.log; exit 1; })
 	$(call eco_timed,$(eco_slice),compare,python3 flow/eco_trial/compare_gds.py $(eco_slice_release)/final.gds $(eco_slice)/final.gds \
@@ -67,7 +69,7 @@ eco_top_env = $(top_pd_env) TOP_OUT=$(eco_top_release) TOP_SLICE_LEF=$(eco_slice
     TOP_SLICE_LIB_FAST=$(eco_slice_release)/views/hdm_slice_fast_1p32V_m40C.lib \
     TOP_SLICE_GDS=$(eco_slice_release)/final.gds
 
-eco-trial-top: flow/eco_trial/eco.tcl flow/eco_trial/top.tcl flow/eco_trial/compare_gds.py
+eco-trial-top: flow/eco_trial/eco.tcl flow/eco_trial/top.tcl flow/eco_trial/compare_gds.py flow/eco_trial/rerouted_nets.py
 	test -f $(eco_slice_release)/views/hdm_slice.lef || { echo "eco-trial-top: run eco-trial-slice first"; exit 1; }
 	rm -rf $(eco_top) $(eco_top_release) && mkdir -p $(eco_top) $(eco_top_release)
 	cp $(addprefix $(ECO_RELEASE)/hdm_top/,final.odb final.def final.gds final.v synth.v \
@@ -76,6 +78,8 @@ eco-trial-top: flow/eco_trial/eco.tcl flow/eco_trial/top.tcl flow/eco_trial/comp
 	    $(eco_route) ECO_SPARE_DISTANCE=$(ECO_TOP_DISTANCE) ECO_JUMPER_LAYERS=$(ECO_TOP_JUMPER) \
 	    $(call layout,$(eco_top)/eco.log,flow/eco_trial/top.tcl))
 	grep '^eco' $(eco_top)/eco.log
+	python3 flow/eco_trial/rerouted_nets.py $(eco_top_release)/final.def $(eco_top)/final.def > $(eco_top)/nets.rpt
+	tail -1 $(eco_top)/nets.rpt
 	$(call eco_timed,$(eco_top),gds,$(eco_top_env) klayout -b -r flow/top/merge_gds.py \
 	    -rd def_file=$(eco_top)/final.def -rd out=$(eco_top)/final.gds > $(eco_top)/merge_gds.log 2>&1 \
 	    || { tail -20 $(eco_top)/merge_gds.log; exit 1; })
