@@ -343,7 +343,9 @@ A change is made on the final database of the level that holds the logic:
      breaks the rule, so that its long run is moved up to a higher metal.
      Only the ways into its pins stay below. The range must lie within the
      level's routing layers, which in the slice leaves Metal5 alone above
-     Metal4.
+     Metal4. The router may move other nets out of the way of the new run,
+     clock nets among them, so the nets whose wiring differs from the
+     tape-out DEF are listed.
 
    ``check_antennas`` is run again after the second route, and must find
    nothing on the touched nets.
@@ -368,8 +370,8 @@ The changed layout is then checked as follows:
   ``SPARES_USED``, so the spare check holds the unused groups as before. On
   a release 1.2 layout, whose groups have no diodes, ``SPARE_DIODES=0`` is
   given as well.
-* Where a spare flop was used, the clock tree is checked again at every
-  corner and mode.
+* Where a spare flop was used, or a clock net was moved, the clock tree is
+  checked again at every corner and mode.
 
 ``make eco-trial-slice`` and ``make eco-trial-top`` go through these steps on
 a copy of a release build, named by ``ECO_RELEASE``, with one spare buffer
