@@ -239,7 +239,7 @@ if {$fix ne "none"} {
     }
     lap $fix
     route_touched $fix
-    set left [antenna_nets $touched $fix]
+    antenna_nets $touched $fix
     report_lengths $violating
 }
 puts "eco: spares used $used"
