@@ -136,7 +136,12 @@ Open in 1.4
 Nothing is listed as pending, and nothing is open at the release bars. These
 items stand outside what the sign-off command judges:
 
-* METAL_ONLY_NOTE
+* The metal-only steps were tried on copies of this release's databases,
+  with a spare diode and with a jumper at each level (run record Metal-only
+  change trial). ``frozen``, ``equiv``, ``routing`` and ``antenna`` passed
+  for all four; ``drc`` and ``lvs`` passed for the slice's variants and were
+  not finished for the top's. Slack, electrical and clocks were not run on
+  the changed layouts, though the jumpers moved clock nets.
 * Three scan-enable nets of the slice are over the noise margin, by at most
   0.027 of the supply.
 * The noise figures are the project's own bounds against a margin chosen

@@ -400,6 +400,16 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 0
      - 54.18% slice utilization
      - release_1_4.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt
+   * - both
+     - metal-only change trial on copies of the release 1.4 databases, spare diode and jumper at each level
+     - frozen (base layers), equiv, routing and antenna PASS for all four; drc and lvs PASS for the slice's, not finished for the top's
+     - 
+     - 
+     - 
+     - 
+     - 0 (slice)
+     - 
+     - metal_eco.rst
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

@@ -111,7 +111,14 @@ listed as pending.
 
 Open, and not signed off beyond what the command judges:
 
-* METAL_ONLY_STATUS
+* The metal-only steps were tried on copies of the release 1.4 databases at both levels, with a
+  spare buffer put into a net whose new route breaks the antenna rule, cured once by a spare
+  diode and once by a jumper. `frozen` (base layers kept), `equiv`, `routing` and `antenna`
+  passed for all four, and only Metal2 to Metal5 and Via1 to Via4 changed. `drc` and `lvs`
+  passed for the slice's two variants; for the top's they were not finished (the top's
+  `drc` of the diode variant was stopped after 78 minutes). The jumpers moved up to 40 other
+  nets, clock nets among them, and slack, electrical and clocks were not run on the changed
+  layouts (`runs/metal_eco.rst`).
 * Three scan-enable nets of the slice are over the noise margin (0.310 to 0.327 of the
   supply against 0.30). `scan_en` is held low in functional operation; a glitch there would
   load a scan input for one cycle.
