@@ -131,7 +131,9 @@ Open, and not signed off beyond what the command judges:
   the slice's edge, and no extraction couples the top's wires to wires inside a slice.
 * The clock trunks' RMS current is over the team's own rule on one net at each level (the
   slice's `clock_root`, 191% of one via cut; the top's `clknet_1_0_0_hclk`, 108%). The kit
-  gives no RMS limit, and these nets were not changed.
+  gives no RMS limit, and these nets were not changed. The slice's figure comes from `make
+  em-slice` run again on the release build after commit 360b356, whose trunk walk passes the
+  antenna diode that now sits on `clk`; the release build's own run had stopped at `clk`.
 * The kit's current limits hold at 105 C; the derating to the 125 C corner (about half the
   current) rests on assumed constants. The SRAMs' internal grids are not analysed.
 * The decap capacitance is an estimate from the cells' gate area and the kit's oxide
