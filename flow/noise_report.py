@@ -218,9 +218,13 @@ def main():
     # does, or where the layout tool's own estimate is over the margin, the wire
     # or the driver cannot grow enough. A strong buffer beside the driver is
     # taken where it is enough, else a repeater halfway along the wire. Clock
-    # wires get neither, since a buffer would unbalance their tree, and a
-    # wider spacing tried on them made the routes longer and the noise worse,
-    # so where layers are named they move to the thick upper metal.
+    # wires get no buffer, since a larger driver breaks their current rule,
+    # and a wider spacing tried on them made the routes longer and the noise
+    # worse, so where layers are named they move to the thick upper metal.
+    # Otherwise a clock wire is named for a repeater, which the layout tool
+    # puts only where it can take every load, so that the subtree keeps its
+    # balance, else for a copy of its driver; where neither is put, the
+    # layers named take the wire.
     # A net driven from a port, whose driver is the board's, takes a wider
     # spacing. Without wire fixes the largest driver that helps is taken.
     fixes = {}
@@ -238,9 +242,9 @@ def main():
             fixes[victim['net']] = [fix]
         elif victim['cell'] == 'port' and arguments.wire_fixes:
             fixes[victim['net']] = [('spacing', None)]
-        elif victim['class'] == 'clock' and arguments.wire_fixes and arguments.clock_layers:
-            wire = (f'layers {arguments.clock_layers}', None)
-            fixes[victim['net']] = [fix, wire] if fix and fix[1] < victim['bound'] else [wire]
+        elif victim['class'] == 'clock' and arguments.wire_fixes:
+            wires = [('repeater', None)] + ([(f'layers {arguments.clock_layers}', None)] if arguments.clock_layers else [])
+            fixes[victim['net']] = ([fix] if fix and fix[1] < victim['bound'] else []) + wires
         elif victim['class'] != 'clock' and arguments.wire_fixes:
             buffered = peak(dict(victim, cell=arguments.buffer, pin='X'), aggressors[victim['net']], resistance,
                             header['port_driver'][0].split(), arguments.ramp_share, roots)[0]

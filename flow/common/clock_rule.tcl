@@ -119,10 +119,46 @@ proc split_clock_net {net index master} {
             incr y [lindex $point 2]
         }
         set count [llength $part]
-        $buffer setLocation [expr {($driver_x + $reach * $x / $count) / ($reach + 1)}] \
-            [expr {($driver_y + $reach * $y / $count) / ($reach + 1)}]
+        $buffer setLocation {*}[clock_rule_free_point $driver_x $driver_y [expr {$x / $count}] [expr {$y / $count}] \
+            [expr {double($reach) / ($reach + 1)}] [$master getHeight]]
         $buffer setPlacementStatus PLACED
+        clock_rule_join_fence $buffer $part_net
     }
+}
+
+# The point a share of the way from a driver to its loads' centre, straight
+# or along either bend of an L route, that lies off the macros. In the slice
+# a trunk to a bank's SRAM runs past the next bank's SRAM, and a repeater
+# put on the straight line's middle sat on that macro: the legalizer moved it
+# back beside the driver, 820 um from its load.
+proc clock_rule_free_point {driver_x driver_y x y share height} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set span_x [expr {abs($x - $driver_x)}]
+    set span_y [expr {abs($y - $driver_y)}]
+    set step_x [expr {$x >= $driver_x ? 1 : -1}]
+    set step_y [expr {$y >= $driver_y ? 1 : -1}]
+    set along [expr {$share * ($span_x + $span_y)}]
+    set points [list [list [expr {round($driver_x + $share * ($x - $driver_x))}] [expr {round($driver_y + $share * ($y - $driver_y))}]]]
+    # across first, then along; and along first, then across
+    lappend points [expr {$along <= $span_x ? [list [expr {round($driver_x + $step_x * $along)}] $driver_y]
+                                            : [list $x [expr {round($driver_y + $step_y * ($along - $span_x))}]]}]
+    lappend points [expr {$along <= $span_y ? [list $driver_x [expr {round($driver_y + $step_y * $along)}]]
+                                            : [list [expr {round($driver_x + $step_x * ($along - $span_y))}] $y]}]
+    foreach point $points {
+        lassign $point px py
+        set blocked 0
+        foreach box $macros {
+            if {$px >= [$box xMin] && $px <= [$box xMax] && $py + $height >= [$box yMin] && $py <= [$box yMax]} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} { return $point }
+    }
+    return [lindex $points 0]
 }
 
 # half perimeter of the box around a net's driver and loads, in microns
@@ -245,8 +281,19 @@ proc clock_rule_trunk {} {
 # the same stage and the taps are evened out later. Any other net gets a
 # copy of its driver, so the tree keeps its balance, and the copy's input net
 # is judged again in the next pass.
-# names of new cells count on over every call
-set ::clock_rule_index 0
+# names of new cells count on over every call, and over sessions from the
+# highest number that the layout already holds
+if {![info exists ::clock_rule_index]} {
+    set ::clock_rule_index 0
+}
+proc clock_rule_next_index {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_(?:copy|split)_(\d+)} [$inst getName] -> number] && $number > $::clock_rule_index} {
+            set ::clock_rule_index $number
+        }
+    }
+    incr ::clock_rule_index
+}
 
 proc split_clock_nets {threshold_ma max_span_um volts passes master root_drivers {roots_only 0}} {
     set buffer_master [[ord::get_db] findMaster $master]

@@ -42,7 +42,7 @@ proc noise_stronger_drivers {nets masters} {
 # noise: the buffer takes the loads in the far half of the net's reach and
 # stands midway between the driver and their centre, so that each part has
 # about half the wire.
-proc noise_repeater {net_name master} {
+proc noise_repeater {net_name master {clock 0}} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -80,6 +80,11 @@ proc noise_repeater {net_name master} {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
+    }
+    # On a clock net the repeater must take every load, so that the whole
+    # subtree gains the same stage and keeps its balance.
+    if {$clock && [llength $far] != [llength $loads]} {
+        return 0
     }
     # halfway along the net, straight or along either bend of an L route, or
     # as near halfway as a place off the macros allows, since the legalizer
@@ -187,6 +192,18 @@ proc noise_repeater {net_name master} {
         -buffer_name noise_repeater -net_name noise_net]
     set buffer [sta::sta_to_db_inst $buffer]
     $buffer setDoNotTouch 1
+    # a repeater whose loads all lie in one fence joins it, since the
+    # legalizer would keep it outside, as far from them as the fence is long
+    if {$clock} {
+        set groups {}
+        foreach pin $far {
+            set group [[sta::sta_to_db_inst [$pin instance]] getGroup]
+            dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+        }
+        if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne ""} {
+            [lindex [dict values $groups] 0] addInst $buffer
+        }
+    }
     foreach inst $held {
         $inst setDoNotTouch 1
     }
@@ -272,9 +289,15 @@ proc noise_apply_fixes {path} {
     set buffers 0
     set repeaters 0
     set spaced 0
+    # clock nets that a repeater or a driver copy has mended
+    set mended {}
     foreach line [split [read $file] "\n"] {
         if {$line eq ""} continue
         lassign [split $line "\t"] class net name cell stronger
+        if {[dict exists $mended $net]} {
+            puts "noise: clock net $net is mended, [lrange $stronger 0 end] left out"
+            continue
+        }
         set rule [[$block findNet $net] getNonDefaultRule]
         if {$stronger eq "spacing" && $rule ne "NULL" && [$rule getName] eq "noise_spacing"} {
             puts "noise: $class net $net already has double spacing"
@@ -302,6 +325,41 @@ proc noise_apply_fixes {path} {
             puts "noise: [lindex $stronger 1] beside the driver of $class net $net"
             incr buffers
             noise_reset_level $class
+            continue
+        }
+        if {$stronger eq "repeater" && $class eq "clock"} {
+            # A repeater that takes every load of a clock net adds a stage to
+            # the whole subtree, which keeps its own balance; one for the far
+            # loads alone would unbalance the tree. Its size is held within
+            # the clock current rule.
+            set moved [noise_repeater $net $::env(NOISE_CLOCK_REPEATER) 1]
+            if {$moved} {
+                puts "noise: repeater on clock net $net for all its $moved loads"
+                incr repeaters
+                dict set mended $net 1
+                continue
+            }
+            # Where its loads lie on both halves of the wire, a copy of the
+            # driver on the same input takes the far half, as the clock
+            # current rule splits a net, and no load gains a stage.
+            if {[info commands copy_clock_driver] eq ""} {
+                source flow/common/clock_rule.tcl
+            }
+            set loads [llength [clock_rule_loads [$block findNet $net]]]
+            set driver [clock_rule_driver [$block findNet $net]]
+            if {$driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} {
+                puts "noise: clock net $net has no buffer for a driver to copy, left as it is"
+                continue
+            }
+            if {$loads < 2} {
+                puts "noise: no place off the macros halfway along clock net $net, left as it is"
+                continue
+            }
+            set index [clock_rule_next_index]
+            copy_clock_driver [$block findNet $net] $index
+            puts "noise: clock_copy_$index, a copy of the driver of clock net $net, takes its far loads"
+            incr buffers
+            dict set mended $net 1
             continue
         }
         if {$stronger eq "repeater"} {

@@ -91,6 +91,7 @@ slice_config += ECO_SLEW_MARGIN=20
 slice_config += ECO_CROSSTALK_MARGIN=0.15
 slice_config += ECO_CROSSTALK_HOLD_MARGIN=0.03
 slice_config += NOISE_REPEATER=sg13g2_buf_8
+slice_config += NOISE_CLOCK_REPEATER=sg13g2_buf_4
 slice_config += ECO_CAP_MARGIN=20
 slice_config += ECO_CLOCK_SLEW=0.2
 

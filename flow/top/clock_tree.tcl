@@ -4,9 +4,14 @@ estimate_parasitics -placement
 
 # Fanout 8 is the kit's own limit, clock nets included. The skew bound keeps
 # the port registers near the mean arrival that the port budgets count from.
+# The distance between tree cells bounds each clock wire: with none, nets of
+# 0.4 to 1.1 mm behind fourth-size drivers, mostly on TopMetal1, were over the
+# noise margin (0.33 to 0.40 of the supply), and a larger driver would break
+# the current rule.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -max_slew $::env(TOP_CTS_MAX_SLEW) -max_skew $::env(TOP_CTS_MAX_SKEW) -apply_ndr half \
-    -buf_list $::env(TOP_CTS_BUF_LIST) -root_buf $::env(TOP_CTS_ROOT_BUFFER)
+    -buf_list $::env(TOP_CTS_BUF_LIST) -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
+    -distance_between_buffers $::env(TOP_CTS_BUF_DISTANCE)
 
 # clock nets within one via cut's current
 source flow/common/clock_rule.tcl

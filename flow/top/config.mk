@@ -19,6 +19,8 @@ export TOP_EDGE_MARGIN = 20
 export TOP_ECO_CROSSTALK_MARGIN = 0.15
 export TOP_ECO_CROSSTALK_HOLD_MARGIN = 0.03
 export NOISE_REPEATER = sg13g2_buf_8
+# a repeater on a clock net stays within the clock current rule
+export NOISE_CLOCK_REPEATER = sg13g2_buf_4
 export TOP_CHANNEL = 40
 export TOP_KEEPOUT = 350
 export TOP_CORRIDOR_MIN = 100
@@ -40,6 +42,8 @@ export TOP_CTS_MAX_SLEW = 0.18
 export TOP_CTS_MAX_SKEW = 0.15
 export TOP_CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4
 export TOP_CTS_ROOT_BUFFER = sg13g2_buf_4
+# longest way between two cells of the clock tree, um
+export TOP_CTS_BUF_DISTANCE = 250
 export CLOCK_RULE_CURRENT_MA = 0.22
 export CLOCK_RULE_MAX_SPAN = 300
 export CLOCK_RULE_VOLTS = 1.32

@@ -5,10 +5,15 @@ source constraints/hdm_top_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Flat timing counts the port budgets from the mean arrival over every
-# register, the slices' own included, which at the fast corner lies about
-# 0.3 ns ahead of the band's. The layout keeps that much more hold on the clk
-# inputs, so that the input registers pass in both readings.
-set_input_delay {*}$clk_outside -min -0.3 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready gate_strobe}]
+# register, the slices' own included, which at the fast corner can lie ahead
+# of the band's. The layout keeps more hold on the clk inputs, so that the
+# input registers pass in both readings. The allowance follows the trees: it
+# was 0.3 ns with the trees of release 1.4, and the trees built under the
+# clock current rule put the flat mean 0.04 ns ahead of the band's, so 0.1 ns
+# is kept. The 0.3 ns padded m_axis_tready with a delay cell of 0.87 ns at the
+# slow corner, which cost its paths to the merge FIFO counters their setup
+# with crosstalk.
+set_input_delay {*}$clk_outside -min -0.1 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready gate_strobe}]
 
 # The scan inputs keep their hold in the layout too, against the shift
 # budget with the same allowance, because the flat reading puts the mean
@@ -18,5 +23,5 @@ set clk_scan_in {}
 for {set chain 0} {$chain < 20} {incr chain} {
     lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
 }
-set_input_delay {*}$clk_outside -min -0.3 $clk_scan_in
-set_input_delay {*}$hclk_outside -min -0.3 [get_ports {scan_in[20]}]
+set_input_delay {*}$clk_outside -min -0.1 $clk_scan_in
+set_input_delay {*}$hclk_outside -min -0.1 [get_ports {scan_in[20]}]
