@@ -425,7 +425,11 @@ stay under one cut's limit. The trees are built from buffers up to the
 eighth size in the slice and the fourth at the top, and a tree net over
 0.22 mA by the placement's estimate, or
 spanning more than 600 um (300 um at the top), is split under buffers or
-shares its loads with a copy of its driver. No clock net of either level
+shares its loads with a copy of its driver. The top's tree keeps the way
+between two of its cells within 250 um. A clock net that is still over the
+noise margin once routed takes a fourth-size repeater that drives all its
+loads, or a copy of its driver that takes its far loads, and never a larger
+driver, which would break the rule. No clock net of either level
 carries a non-default rule. The trees of release 1.4 were built before this
 rule, and 19 of the slice's and 11 of the top's tree nets are over it. A
 chip-level tree that drives a slice's ``clk`` should keep to the same rule. ``make em-clock`` judges every tree net of both
