@@ -17,6 +17,8 @@ export TOP_SLICE_LIB_FAST := $(TOP_SLICE_VIEWS)/hdm_slice_fast_1p32V_m40C.lib
 export TOP_ASPECT = 1.3
 export TOP_EDGE_MARGIN = 20
 export TOP_ECO_CROSSTALK_MARGIN = 0.15
+# slew limit of data nets in the last repair, ns at the slow corner
+export TOP_ECO_MAX_SLEW = 0.6
 export TOP_ECO_CROSSTALK_HOLD_MARGIN = 0.03
 export NOISE_REPEATER = sg13g2_buf_8
 # a repeater on a clock net stays within the clock current rule

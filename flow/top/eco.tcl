@@ -33,6 +33,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 noise_apply_fixes $::env(NOISE_FIXES)
+# Data edges are held to TOP_ECO_MAX_SLEW at the slow corner. Size-1 buffers
+# of the earlier repairs drove up to 0.17 pF of wire into the slices' scan
+# inputs with edges of 1.1 ns, and the crosstalk term then put 2.5 ns on one
+# such path, more than the last repair could win back.
+set_max_transition $::env(TOP_ECO_MAX_SLEW) [current_design]
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set ::env(ECO_CROSSTALK_MARGIN) $::env(TOP_ECO_CROSSTALK_MARGIN)
