@@ -15,41 +15,41 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-# clk reaches the registers 2.046 ns early and 2.295 ns late, which the port delays below include
-# hclk reaches the registers 1.114 ns early and 1.246 ns late, which the port delays below include
+# clk reaches the registers 2.046 ns early and 2.294 ns late, which the port delays below include
+# hclk reaches the registers 1.115 ns early and 1.246 ns late, which the port delays below include
 
 # spectra, west
-set_input_delay -clock clk -max 12.295 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -max 12.294 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_input_delay -clock clk -min 2.046 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_output_delay -clock clk -max 7.954 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -2.295 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -2.294 [get_ports s_axis_tready]
 
 # results, east
-set_input_delay -clock clk -max 12.295 [get_ports m_axis_tready]
+set_input_delay -clock clk -max 12.294 [get_ports m_axis_tready]
 set_input_delay -clock clk -min 2.046 [get_ports m_axis_tready]
 set_output_delay -clock clk -max 7.954 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -2.295 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -2.294 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # gate, north
-set_input_delay -clock clk -max 12.295 [get_ports gate_strobe]
+set_input_delay -clock clk -max 12.294 [get_ports gate_strobe]
 set_input_delay -clock clk -min 2.046 [get_ports gate_strobe]
 set_output_delay -clock clk -max 7.954 [get_ports gate_pulse]
-set_output_delay -clock clk -min -2.295 [get_ports gate_pulse]
+set_output_delay -clock clk -min -2.294 [get_ports gate_pulse]
 
 # AHB-Lite, north, on hclk
 set_input_delay -clock hclk -max 11.246 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay -clock hclk -min 1.114 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay -clock hclk -max 8.886 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay -clock hclk -min 1.115 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_output_delay -clock hclk -max 8.885 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 set_output_delay -clock hclk -min -1.246 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 
 # scan chains 0 to 19 on clk (slices and top), chain 20 on hclk
-set_input_delay -clock clk -max 12.295 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay -clock clk -max 12.294 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set_input_delay -clock clk -min 2.046 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set_output_delay -clock clk -max 7.954 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay -clock clk -min -2.295 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay -clock clk -min -2.294 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_input_delay -clock hclk -max 11.246 [get_ports {scan_in[20]}]
-set_input_delay -clock hclk -min 1.114 [get_ports {scan_in[20]}]
-set_output_delay -clock hclk -max 8.886 [get_ports {scan_out[20]}]
+set_input_delay -clock hclk -min 1.115 [get_ports {scan_in[20]}]
+set_output_delay -clock hclk -max 8.885 [get_ports {scan_out[20]}]
 set_output_delay -clock hclk -min -1.246 [get_ports {scan_out[20]}]
 
 # on-chip variation

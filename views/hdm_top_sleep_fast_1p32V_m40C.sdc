@@ -20,31 +20,31 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-# clk reaches the registers 2.046 ns early and 2.295 ns late, which the port delays below include
-# hclk reaches the registers 1.114 ns early and 1.246 ns late, which the port delays below include
+# clk reaches the registers 2.046 ns early and 2.294 ns late, which the port delays below include
+# hclk reaches the registers 1.115 ns early and 1.246 ns late, which the port delays below include
 
 # spectra, west
-set_input_delay -clock clk -max 6.095 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -max 6.094 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_input_delay -clock clk -min 2.046 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_output_delay -clock clk -max 1.754 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -2.295 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -2.294 [get_ports s_axis_tready]
 
 # results, east
-set_input_delay -clock clk -max 6.595 [get_ports m_axis_tready]
+set_input_delay -clock clk -max 6.594 [get_ports m_axis_tready]
 set_input_delay -clock clk -min 2.046 [get_ports m_axis_tready]
 set_output_delay -clock clk -max 2.254 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -2.295 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -2.294 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # gate, north
-set_input_delay -clock clk -max 6.095 [get_ports gate_strobe]
+set_input_delay -clock clk -max 6.094 [get_ports gate_strobe]
 set_input_delay -clock clk -min 2.046 [get_ports gate_strobe]
 set_output_delay -clock clk -max 1.354 [get_ports gate_pulse]
-set_output_delay -clock clk -min -2.295 [get_ports gate_pulse]
+set_output_delay -clock clk -min -2.294 [get_ports gate_pulse]
 
 # AHB-Lite, north, on hclk
 set_input_delay -clock hclk -max 11.246 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay -clock hclk -min 1.114 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay -clock hclk -max 8.886 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay -clock hclk -min 1.115 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_output_delay -clock hclk -max 8.885 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 set_output_delay -clock hclk -min -1.246 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 
 # scan chains 0 to 19 on clk (slices and top), chain 20 on hclk

@@ -20,32 +20,32 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-# clk reaches the registers 5.092 ns early and 5.687 ns late, which the port delays below include
-# hclk reaches the registers 2.959 ns early and 3.298 ns late, which the port delays below include
+# clk reaches the registers 5.089 ns early and 5.683 ns late, which the port delays below include
+# hclk reaches the registers 2.960 ns early and 3.300 ns late, which the port delays below include
 
 # spectra, west
-set_input_delay -clock clk -max 9.487 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -min 5.092 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_output_delay -clock clk -max -1.292 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -5.687 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 9.483 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -min 5.089 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay -clock clk -max -1.289 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -5.683 [get_ports s_axis_tready]
 
 # results, east
-set_input_delay -clock clk -max 9.987 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 5.092 [get_ports m_axis_tready]
-set_output_delay -clock clk -max -0.792 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -5.687 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock clk -max 9.983 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 5.089 [get_ports m_axis_tready]
+set_output_delay -clock clk -max -0.789 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -5.683 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # gate, north
-set_input_delay -clock clk -max 9.487 [get_ports gate_strobe]
-set_input_delay -clock clk -min 5.092 [get_ports gate_strobe]
-set_output_delay -clock clk -max -1.692 [get_ports gate_pulse]
-set_output_delay -clock clk -min -5.687 [get_ports gate_pulse]
+set_input_delay -clock clk -max 9.483 [get_ports gate_strobe]
+set_input_delay -clock clk -min 5.089 [get_ports gate_strobe]
+set_output_delay -clock clk -max -1.689 [get_ports gate_pulse]
+set_output_delay -clock clk -min -5.683 [get_ports gate_pulse]
 
 # AHB-Lite, north, on hclk
-set_input_delay -clock hclk -max 13.298 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay -clock hclk -min 2.959 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay -clock hclk -max 7.041 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
-set_output_delay -clock hclk -min -3.298 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay -clock hclk -max 13.300 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_input_delay -clock hclk -min 2.960 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_output_delay -clock hclk -max 7.040 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_output_delay -clock hclk -min -3.300 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 
 # scan chains 0 to 19 on clk (slices and top), chain 20 on hclk
 # With scan_en low the scan ports carry nothing that the tester reads,

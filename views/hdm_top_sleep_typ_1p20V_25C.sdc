@@ -20,32 +20,32 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-# clk reaches the registers 3.115 ns early and 3.487 ns late, which the port delays below include
-# hclk reaches the registers 1.771 ns early and 1.977 ns late, which the port delays below include
+# clk reaches the registers 3.112 ns early and 3.486 ns late, which the port delays below include
+# hclk reaches the registers 1.772 ns early and 1.978 ns late, which the port delays below include
 
 # spectra, west
-set_input_delay -clock clk -max 7.287 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -min 3.115 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_output_delay -clock clk -max 0.685 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -3.487 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 7.286 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -min 3.112 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay -clock clk -max 0.688 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -3.486 [get_ports s_axis_tready]
 
 # results, east
-set_input_delay -clock clk -max 7.787 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 3.115 [get_ports m_axis_tready]
-set_output_delay -clock clk -max 1.185 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -3.487 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock clk -max 7.786 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 3.112 [get_ports m_axis_tready]
+set_output_delay -clock clk -max 1.188 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -3.486 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # gate, north
-set_input_delay -clock clk -max 7.287 [get_ports gate_strobe]
-set_input_delay -clock clk -min 3.115 [get_ports gate_strobe]
-set_output_delay -clock clk -max 0.285 [get_ports gate_pulse]
-set_output_delay -clock clk -min -3.487 [get_ports gate_pulse]
+set_input_delay -clock clk -max 7.286 [get_ports gate_strobe]
+set_input_delay -clock clk -min 3.112 [get_ports gate_strobe]
+set_output_delay -clock clk -max 0.288 [get_ports gate_pulse]
+set_output_delay -clock clk -min -3.486 [get_ports gate_pulse]
 
 # AHB-Lite, north, on hclk
-set_input_delay -clock hclk -max 11.977 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay -clock hclk -min 1.771 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay -clock hclk -max 8.229 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
-set_output_delay -clock hclk -min -1.977 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay -clock hclk -max 11.978 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_input_delay -clock hclk -min 1.772 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_output_delay -clock hclk -max 8.228 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_output_delay -clock hclk -min -1.978 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 
 # scan chains 0 to 19 on clk (slices and top), chain 20 on hclk
 # With scan_en low the scan ports carry nothing that the tester reads,
