@@ -15,7 +15,9 @@ eco_variant = $(if $(filter none,$(ECO_FIX)),,_$(ECO_FIX))
 
 # With a fix, the spare buffer is taken this far (um) from the net's driver or
 # more, so that the new route breaks the antenna rule. Without one, the nearest.
-ECO_SLICE_DISTANCE ?= $(if $(filter none,$(ECO_FIX)),0,400)
+# On the release 1.5 slice no pair of 30 at 400 um broke the rule below Metal4;
+# at 600 um the 22nd pair did.
+ECO_SLICE_DISTANCE ?= $(if $(filter none,$(ECO_FIX)),0,600)
 ECO_TOP_DISTANCE ?= $(if $(filter none,$(ECO_FIX)),0,600)
 
 # The router needs room for a jumper, because it cannot hold a net's wiring in
