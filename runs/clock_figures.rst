@@ -128,6 +128,88 @@ top's registers at the slow corner, since the slices' own tree lies behind
 them. The SRAMs are clocked ahead of the slice's registers by design, as
 Slice back end (Clock tree) describes.
 
+Release 1.5
+-----------
+
+``make em-clock`` and ``make clock-figures`` on the release 1.5 build (the
+clean build of commit ca4d45b in ``build/``), at commit 64bdcc1 of the
+scripts, about a minute at 4 threads. The figures as the target printed them:
+
+.. code-block:: text
+
+    slice clk   trunk net clk                              0.100 mA, 25% of the rule
+    slice clk   trunk net clock_split_net_30_a             0.109 mA, 27% of the rule
+    slice clk   trunk net clock_split_net_1_a              0.159 mA, 40% of the rule
+    slice clk   trunk net clknet_0_clk                     0.180 mA, 45% of the rule
+    slice clk   trunk net clock_split_net_2_a              0.135 mA, 34% of the rule
+    slice clk   trunk net clknet_leaf_0_clk                0.173 mA, 43% of the rule
+    slice clk   trunk net clock_root                       0.163 mA, 41% of the rule
+    slice clk   nets over the rule                         0 of 7 judged
+    slice clk   latency at register clock pins, slow       3.084 to 3.527 ns (1818 pins)
+    slice clk   latency at macro clock pins, slow          2.495 to 3.370 ns (8 pins)
+    slice clk   skew at register clock pins, slow          443 ps
+    slice clk   latency at register clock pins, fast       1.228 to 1.422 ns (1818 pins)
+    slice clk   latency at macro clock pins, fast          0.995 to 1.310 ns (8 pins)
+    slice clk   skew at register clock pins, fast          194 ps
+    slice clk   worst clock pin slew, slow                 135.9 ps at u_readout.filled[1]$_DFF_PN0_/CLK
+    slice clk   worst clock pin slew, typ                  88.0 ps at u_readout.filled[1]$_DFF_PN0_/CLK
+    slice clk   worst clock pin slew, fast                 58.6 ps at u_readout.filled[1]$_DFF_PN0_/CLK
+    slice clk   clock buffer power                         4.612 mW (572 cells)
+    slice clk   clock gate power                           0.000 mW (0 cells)
+    slice clk   clock wire length                          68.68 mm (573 nets)
+    slice clk   crosstalk delta on clock nets              largest +0.0 ps (clk, func_fast), 7540 entries on 236 nets
+    slice all   global route overflow                      1 tracks
+    top   clk   trunk net clk                              0.050 mA, 12% of the rule
+    top   clk   trunk net clock_split_net_3_a              0.049 mA, 12% of the rule
+    top   clk   trunk net clock_split_net_1_a              0.063 mA, 16% of the rule
+    top   clk   trunk net clknet_0_clk                     0.107 mA, 27% of the rule
+    top   clk   trunk net clknet_1_0__f_clk                0.116 mA, 29% of the rule
+    top   clk   trunk net clknet_leaf_0_clk                0.056 mA, 14% of the rule
+    top   clk   nets over the rule                         0 of 6 judged
+    top   clk   latency at register clock pins, slow       5.575 to 5.877 ns (3082 pins)
+    top   clk   latency at macro clock pins, slow          2.364 to 2.572 ns (4 pins)
+    top   clk   skew at register clock pins, slow          302 ps
+    top   clk   latency at register clock pins, fast       2.250 to 2.356 ns (3082 pins)
+    top   clk   latency at macro clock pins, fast          0.952 to 1.021 ns (4 pins)
+    top   clk   skew at register clock pins, fast          106 ps
+    top   clk   worst clock pin slew, slow                 136.7 ps at u_slice1/clk
+    top   clk   worst clock pin slew, typ                  83.9 ps at u_slice1/clk
+    top   clk   worst clock pin slew, fast                 55.0 ps at u_merge.g_fifo[1].u_fifo.data[7][27]$_DFFE_PP0P_/CLK
+    top   clk   clock buffer power                         5.579 mW (867 cells)
+    top   clk   clock gate power                           0.016 mW (4 cells)
+    top   clk   clock wire length                          85.40 mm (872 nets)
+    top   clk   crosstalk delta on clock nets              largest +0.0 ps (clk, func_fast), 18623 entries on 266 nets
+    top   hclk  trunk net hclk                             0.041 mA, 10% of the rule
+    top   hclk  trunk net clock_split_net_4_a              0.044 mA, 11% of the rule
+    top   hclk  trunk net clock_split_net_2_a              0.063 mA, 16% of the rule
+    top   hclk  trunk net clknet_0_hclk                    0.072 mA, 18% of the rule
+    top   hclk  trunk net clknet_1_0_0_hclk                0.072 mA, 18% of the rule
+    top   hclk  trunk net clknet_2_0_0_hclk                0.060 mA, 15% of the rule
+    top   hclk  trunk net clknet_3_0_0_hclk                0.061 mA, 15% of the rule
+    top   hclk  trunk net clknet_4_0_0_hclk                0.066 mA, 16% of the rule
+    top   hclk  trunk net clknet_5_0_0_hclk                0.064 mA, 16% of the rule
+    top   hclk  trunk net clknet_6_0_0_hclk                0.069 mA, 17% of the rule
+    top   hclk  trunk net clknet_7_0_0_hclk                0.064 mA, 16% of the rule
+    top   hclk  trunk net clknet_8_0_0_hclk                0.064 mA, 16% of the rule
+    top   hclk  nets over the rule                         0 of 12 judged
+    top   hclk  latency at register clock pins, slow       3.289 to 3.306 ns (70 pins)
+    top   hclk  skew at register clock pins, slow          17 ps
+    top   hclk  latency at register clock pins, fast       1.244 to 1.249 ns (70 pins)
+    top   hclk  skew at register clock pins, fast          5 ps
+    top   hclk  worst clock pin slew, slow                 105.6 ps at u_cmd_sync.held_index[1]$_DFFE_PP0P_/CLK
+    top   hclk  worst clock pin slew, typ                  68.2 ps at u_cmd_sync.held_index[1]$_DFFE_PP0P_/CLK
+    top   hclk  worst clock pin slew, fast                 45.2 ps at u_cmd_sync.held_index[1]$_DFFE_PP0P_/CLK
+    top   hclk  clock buffer power                         0.156 mW (54 cells)
+    top   hclk  clock gate power                           0.000 mW (0 cells)
+    top   hclk  clock wire length                          4.42 mm (55 nets)
+    top   hclk  crosstalk delta on clock nets              largest +0.1 ps (clknet_leaf_14_hclk, shift_slow), 5400 entries on 54 nets
+    top   all   global route overflow                      0 tracks
+
+The run record Release 1.5 sets them beside release 1.4. The slice's global
+route line counts the one track over the router's adjusted capacity that the
+release build's slice ended with; the router reports that edge as having
+free tracks.
+
 Not covered
 -----------
 

@@ -396,6 +396,41 @@ million in the transform). Against the transform, the slice's registers take
 and the butterfly lanes are idle. The top's own cells rank registers, clock
 tree and combinational logic first in both windows.
 
+Release 1.5
+-----------
+
+Both targets ran again on the release 1.5 build (the clean build of commit
+ca4d45b in ``build/``, with its release runs in ``build/release``), at
+commit 64bdcc1 of the scripts. ``make power-split`` took 41 seconds and
+``make power-accumulation`` 375 seconds, beside the build's metal-only runs.
+Both splits passed their totals (within 0.001 mW of each run). The
+accumulation configuration of the top now takes the slice's 17.514 mW.
+
+.. code-block:: text
+
+    hdm_slice: build/release/hdm_slice, 180622 to 319564 ns, 54.261 mW
+    SRAMs 35.086 (64.7%), registers 10.658 (19.6%), clock tree 4.612 (8.5%),
+    combinational logic 3.840 (7.1%), leakage 0.064
+    hdm_top: build/release/hdm_top, 180622 to 319564 ns, 238.412 mW
+    slices 217.043, registers 14.705, clock tree 5.751, combinational 0.886, leakage 0.028
+    with each slice's groups counted 4 times: SRAMs 140.344 (58.9%), registers 57.338 (24.0%),
+    clock tree 24.199 (10.2%), combinational logic 16.248 (6.8%), leakage 0.284
+
+    hdm_slice: build/power_accumulation/hdm_slice, 102463 to 180622 ns, 17.514 mW
+    registers 8.841 (50.5%), clock tree 4.612 (26.3%), SRAMs 2.836 (16.2%),
+    combinational logic 1.160 (6.6%), leakage 0.064
+    hdm_top: build/power_accumulation/hdm_top, 102463 to 180622 ns, 91.337 mW
+    slices 70.055, registers 14.614, clock tree 5.751, combinational 0.890, leakage 0.028
+    with each slice's groups counted 4 times: registers 49.978 (54.7%), clock tree 24.198 (26.5%),
+    SRAMs 11.345 (12.4%), combinational logic 5.531 (6.1%), leakage 0.284
+
+The order of the groups is that of release 1.4 in both windows. The slice's
+clock tree rose from 3.222 to 4.612 mW with the trees built for the current
+rule (572 cells against 455, 68.7 against 58.6 mm of clock wire), and the
+top's hold cells (1,902 against 141) take 0.24 mW. In the slice alone the
+clock tree (4.612 mW) is now above the combinational logic (3.840 mW) in the
+transform.
+
 Not measured and open
 ---------------------
 
@@ -421,9 +456,9 @@ Not measured and open
   the power check simulates. Both runs print the same figures
   (``transform_from_ns``, ``transform_to_ns``, ``frame_cycles``), but the
   netlist run's start of the accumulation was not read.
-* The release 1.5 build was not split. Both targets read whatever ``build/``
-  holds, and ``make power-accumulation`` rewrites the two generated
-  configurations, whose top file then takes the new slice figure.
+* Both targets read whatever ``build/`` holds, and ``make
+  power-accumulation`` rewrites the two generated configurations, whose top
+  file then takes the new slice figure.
 
 Run times
 ---------
