@@ -402,10 +402,16 @@ eco-trial-top-checks`` run it in groups of checks, each group in its own
 output folder. ``make eco-trial-netlists`` and ``make eco-trial-antenna`` run
 the netlist checks and the stricter antenna deck on a variant, and ``make
 eco-trial-spares`` the spare check. The trials of releases 1.2 and 1.4, and
-the preparation for release 1.5 with its wall times, are recorded in the run
-record Metal-only change trial.
+the preparation for release 1.5 and its four variants with their wall times,
+are recorded in the run record Metal-only change trial.
 
-On copies of the release 1.4 databases, with the runs one after another, a
+On copies of the release 1.5 databases, with the whole sign-offs one after
+another at ``-j 8``, a change at the top took about 27 minutes from the edit
+to its whole sign-off (38 s for the edit and route, a minute for the GDS,
+6 minutes for the XOR and 20 minutes for the whole sign-off, drc and lvs
+included), and one in the slice about 26 minutes (24 of them the whole
+sign-off). The netlist checks (36 minutes) and the antenna deck (42 minutes)
+ran beside them. On copies of the release 1.4 databases, a
 change at the top took about 80 minutes: 9 minutes for the edit, the route,
 the GDS and the XOR, 8 minutes for the seven checks besides drc and lvs, and
 24 minutes for drc and lvs, with the netlist checks (38 minutes, bound by the
@@ -431,7 +437,11 @@ noise margin once routed takes a fourth-size repeater that drives all its
 loads, or a copy of its driver that takes its far loads, and never a larger
 driver, which would break the rule. No clock net of either level
 carries a non-default rule. The trees of release 1.4 were built before this
-rule, and 19 of the slice's and 11 of the top's tree nets are over it. A
+rule, and 19 of the slice's and 11 of the top's tree nets are over it. In
+release 1.5 no tree net of either level is over it: the worst carries
+0.287 mA in the slice and 0.254 mA at the top, against 0.40 mA for one cut.
+The slice's registers sit 3.1 to 3.5 ns behind its ``clk`` pin at the slow
+corner (1.2 to 1.4 ns at the fast one), and its SRAMs 2.5 to 3.4 ns. A
 chip-level tree that drives a slice's ``clk`` should keep to the same rule. ``make em-clock`` judges every tree net of both
 levels against it.
 
@@ -558,9 +568,9 @@ The block leaves these to the chip, and its sign-off does not cover them:
 Sign-off figures
 ----------------
 
-The figures of release 1.4 come from one ``make signoff`` from a clean
-checkout of commit 02e7572, on the kit's views, whose whole sign-off runs
-passed at both levels. The release notes list the rest.
+The figures of release 1.5 come from one ``make signoff`` from a clean
+checkout of commit ca4d45b, on the kit's views, whose whole and release
+sign-off runs passed at both levels. The release notes list the rest.
 
 .. list-table::
    :header-rows: 1
@@ -569,23 +579,29 @@ passed at both levels. The release notes list the rest.
      - ``hdm_slice``
      - ``hdm_top``
    * - Setup slack, slow corner (ns)
-     - +1.584
-     - +1.718
+     - +1.106
+     - +1.000
    * - Hold slack, fast corner (ns)
-     - +0.093
-     - +0.120
+     - +0.097
+     - +0.108
    * - Flat timing, worst setup and hold (ns)
      - 
-     - +1.583 slow, +0.093 fast
+     - +0.909 slow, +0.095 fast
+   * - Setup and hold with crosstalk (ns)
+     - +0.255, +0.071
+     - +0.506, +0.058 (flat +0.323, +0.028)
    * - Static IR drop
-     - ``VDD_SW`` 0.072%, ``VSS`` 0.092%
-     - ``VDD`` 0.198%, ``VDD_SW`` 0.398%, ``VSS`` 0.344%
+     - ``VDD_SW`` 0.110%, ``VSS`` 0.091%
+     - ``VDD`` 0.146%, ``VDD_SW`` 0.414%, ``VSS`` 0.359%
    * - Power in the transform window (mW)
-     - 52.1
-     - 229.2 with the slices
+     - 54.3
+     - 238.4 with the slices
    * - Decap (estimate)
      - 3.52 nF on ``VDD_SW``
      - 1.41 nF on ``VDD``
    * - Clock-pin slew, typical (ps)
-     - 93
-     - 107
+     - 88
+     - 83
+   * - Clock latency at the registers, slow corner (ns)
+     - 3.08 to 3.53
+     - 5.58 to 5.88 (``clk``), 3.29 to 3.31 (``hclk``)

@@ -1,12 +1,45 @@
 Release notes
 =============
 
-Changes after release 1.4 (not released)
-----------------------------------------
+Release 1.5
+-----------
 
-Commit d8a20b8 changes the layout flow toward release 1.5. No layout built
-from it is signed off, and release 1.4 stays the released layout. The
-function, ports, registers, bench and outlines are unchanged.
+Release 1.5 rebuilds both layouts with clock trees that keep every clock net
+within the team's current rule, a planned ``scan_en`` tree in the slice,
+noise passes that check the nets that they create, and last repairs that
+repair setup and hold with the crosstalk term on. The function, ports,
+registers, bench, view set and outlines are those of release 1.4, which
+still builds from commit 02e7572. The figures come from one ``make signoff``
+from a clean checkout of commit ca4d45b with an empty build folder at
+``THREADS=4`` (75 minutes), and ``signoff run --release`` passed at both
+levels on that build (run record Release 1.5).
+
+Signed off in 1.5
+~~~~~~~~~~~~~~~~~
+
+* Whole and release sign-off runs: SIGNOFF PASS at both levels, 31 and 32
+  checks. Setup +1.106 ns in the slice and +1.000 ns at the top, hold
+  +0.097 and +0.108 ns; DRC 0 and LVS clean at both levels.
+
+The project's own checks on the same build:
+
+* Crosstalk timing: slice +0.255 / +0.071 ns, top +0.506 / +0.058 ns, flat
+  +0.323 / +0.028 ns (setup slow / hold fast).
+* Noise: no reset, clock, scan-enable, clamp-enable, power-good or
+  gate-output net over 0.30 of the supply at either level (worst 0.255, a
+  clamp-enable net of the top).
+* Clock current: no clock tree net over one via cut's DC limit, cuts counted
+  as drawn (worst 0.287 mA in the slice, 0.254 mA at the top, against
+  0.40 mA).
+* Grid current density: every piece within its limit (worst 46.8%, the top's
+  VSS tap).
+* The top's drc with the kit's extra rules, in a run of its own on the
+  release GDS: 862 rules, 0 markers, 48 minutes.
+* Flat timing, the stricter antenna deck, the netlist checks and the
+  hand-off checks pass.
+
+Changes against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The clock current check counts cuts as drawn and takes drawn widths, and
   judges every clock tree net above one cut's limit. On the release 1.4
@@ -14,21 +47,37 @@ function, ports, registers, bench and outlines are unchanged.
   release 1.4 notes named one at each level. This corrects the release 1.4
   figures of the clock trunks (191% and 108% were the worst trunk nets only;
   the worst tree nets are at 302% and 186%).
-* The clock trees of both levels are rebuilt so that every net stays within
-  one via cut's current. The slice's clock latency rises from 2.4 to 3.5 ns at
-  the slow corner.
+* The clock trees of both levels keep every net within one via cut's
+  current: smaller buffers, long or heavily loaded nets split, a bound of
+  250 um between the top's tree cells, and repeaters or driver copies on
+  clock nets over the noise margin. The clock latency at the registers rises
+  from 2.1–2.4 to 3.1–3.5 ns in the slice and from 3.5–3.6 to 5.6–5.9 ns at
+  the top (slow corner).
 * The slice's ``scan_en`` is a planned buffer tree, and the noise passes run
   three times, each checked on its own layout.
 * The last repair of each level also repairs hold with the router's
-  crosstalk term on.
+  crosstalk term on, and the top's holds data edges to 0.6 ns at the slow
+  corner before it repairs timing.
+* The top's extra hold on its ``clk`` inputs follows the new trees (0.1 ns,
+  was 0.3 ns), and it keeps 0.1 ns more hold on its ``clk`` outputs for the
+  flat reading of the hand-off constraints.
 * The top's drc with the kit's extra rules runs on its own
-  (``make top-extra-drc``); on the release 1.4 layout it passed.
-* Power is split by group for two windows, and the metal-only change is
-  scripted through its whole sign-off.
+  (``make top-extra-drc``).
+* Power is split by group for the transform window and an accumulation
+  interval (run record Power by group).
+* The metal-only change is scripted through its tries, its checks and its
+  whole sign-off, and the top's checked GDS keeps the slice a black box.
 
-Open before release 1.5: the top misses setup with crosstalk by 0.125 ns, and
-seven clock nets are over the noise margin (run record Release 1.5, work in
-progress).
+Open in 1.5
+~~~~~~~~~~~
+
+Nothing is listed as pending, and nothing is open at the release bars. The
+README's Closed and open lists what is open beyond the sign-off command: one
+track over the global router's adjusted capacity in the slice, the top's
+1,902 hold cells, and the higher clock skew of the new trees among them. The
+four metal-only variants of the release databases, scratch layouts that are
+not released, passed their whole sign-offs (run record Metal-only change
+trial, Release 1.5).
 
 Release 1.4
 -----------

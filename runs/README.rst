@@ -440,6 +440,76 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 
      - 
      - release_1_5.rst
+   * - both
+     - working builds of 2fe4739: top inputs' hold allowance 0.1 ns, the top's tree cells within 250 um, clock repeaters off the macros, noise repeaters and driver copies on clock nets
+     - no clock or other quiet net over the noise margin; crosstalk setup top +0.426, slice +0.255, flat +0.322
+     - +1.106, +0.868 (+0.255, +0.426 with crosstalk)
+     - 0
+     - +0.097, +0.107
+     - 1 (slice), 0
+     - 
+     - 
+     - release_1_5.rst
+   * - both
+     - first release 1.5 build, clean checkout of 7f0f877 (make signoff)
+     - whole sign-off PASS at both levels; make handoff FAIL: flat reading of the hand-off constraints, m_axis_tdata[99] hold -0.007 ns
+     - +1.106, +0.868
+     - 0
+     - +0.097, +0.107
+     - 1 (slice), 0
+     - 0, 0
+     - 54.73%, 81.35%
+     - release_1_5.rst
+   * - top
+     - working build of b32fb00, clk outputs with 0.1 ns more hold
+     - hand-off constraints' flat hold +0.048; setup with crosstalk -0.192 (size-1 buffers into a slice's scan_in); its release build stopped after 20 minutes
+     - +0.728 (-0.192 with crosstalk)
+     - 
+     - +0.108
+     - 0
+     - 
+     - 
+     - release_1_5.rst
+   * - both
+     - release 1.5 build, clean checkout of ca4d45b (make signoff, then signoff run --release at both levels)
+     - whole and release sign-off PASS at both levels; crosstalk, noise, grid and clock current checks pass; 75 minutes
+     - +1.106, +1.000 (+0.255, +0.506 with crosstalk)
+     - 0
+     - +0.097, +0.108 (+0.071, +0.058 with crosstalk)
+     - 1 (slice), 0
+     - 0, 0
+     - 54.73%, 81.39%
+     - release_1_5.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt, release.txt
+   * - top
+     - drc with the kit's extra rules on the release 1.5 GDS (make top-extra-drc)
+     - drc PASS, 862 rules, 0 markers, 2,863 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_1_5.rst
+   * - both
+     - metal-only change on copies of the release 1.5 databases, spare diode and jumper at each level (the eco-trial make targets)
+     - whole sign-off PASS for all four (33 checks each, frozen base layers); netlist checks, stricter antenna deck and spare check pass; no clock net moved
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - metal_eco.rst
+   * - both
+     - power split by group of the release 1.5 runs and of the accumulation window (make power-split, make power-accumulation)
+     - transform window: slice 54.261 mW, SRAMs 64.7%; top 238.412 mW, SRAMs 58.9% with the slices; accumulation window: slice 17.514 mW, top 91.337 mW, registers 54.7%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_split.rst, release_1_5.rst
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since

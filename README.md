@@ -17,55 +17,85 @@ The design is described in `doc/specification.rst`. What the ports and registers
 specified in `doc/interface.rst`, the design review in `doc/design_review.rst`, the
 hand-off in `doc/integration.rst`, and this release in `doc/release_notes.rst`.
 
-## Work toward release 1.5 (not released)
+## Release 1.5
 
-Release 1.4 is the released layout (commit 02e7572, described below). Commit
-d8a20b8 on `main` changes the layout flow toward release 1.5, and nothing built
-from it is signed off. The RTL, ports, registers, bench and outlines are those
-of release 1.4. The figures in this section come from one working build of
-commit d8a20b8 (`make slice-final slice-views`, `make top-final`, `make em-clock
-noise crosstalk` at `THREADS=4`), recorded in `runs/release_1_5.rst`.
+This is release 1.5. Its clock trees keep every clock net within the team's current rule (RMS
+current at most the DC limit of its drawn metal and of one via cut), the slice's `scan_en` is
+a planned buffer tree, the noise passes check the nets that they create, and each level's last
+repair repairs setup and hold with the crosstalk term on. The RTL, ports, registers, bench,
+view set and outlines are those of release 1.4, which still builds from commit 02e7572. The
+figures come from one `make signoff` from a clean checkout of commit ca4d45b with an empty
+build folder at `THREADS=4` (75 minutes). It rebuilt both levels from the RTL and ran the
+whole sign-off of each level with `--record` (SIGNOFF PASS at both; report excerpts in
+`runs/slice/signoff_hdm_slice.txt` and `runs/top/signoff_hdm_top.txt`), flat timing, the
+stricter antenna deck, every netlist check, `make handoff`, and the crosstalk, noise and grid
+checks. `signoff run --release` then passed at both levels on the same build (SIGNOFF PASS,
+32 checks each), each in its own output folder (`runs/release.txt`). The top's drc with the
+kit's extra rules ran once on the same GDS in a configuration of its own and passed. The
+changes against release 1.4 are recorded in `runs/release_1_5.rst`, with a before-and-after
+table.
 
-Done on `main`:
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, setup | 104 MHz (9.615 ns), 3% uncertainty | slice +1.106 ns, top +1.000 ns worst slack | whole sign-off of each level |
+| Hold | 50 ps uncertainty, slow and fast corners | slice +0.097 ns, top +0.108 ns | whole sign-off of each level |
+| Modes | func and shift with the slices on, sleep at the top | all timed at three corners, none negative | whole sign-off (slack, constrained) |
+| Flat timing across the hierarchy | no negative slack | func, shift and sleep met at both corners: setup +0.909 ns slow, hold +0.095 ns fast; spectra and scan inputs +0.464 and +0.435 ns of hold fast | `make top-flat` |
+| The flow's timing against sign-off | within 1% of the period (96 ps), without crosstalk | slice +1.106/+0.097 ns against +1.106/+0.097 ns; top +0.999 ns against +1.000 ns of setup | final reports of the flow |
+| Crosstalk on timing | no negative slack with switching neighbours | slice setup +0.255 ns, hold +0.071 ns; top +0.506 and +0.058 ns; flat +0.323 and +0.028 ns | `make crosstalk` |
+| Crosstalk noise on quiet nets | no reset, clock, scan-enable, clamp-enable, power-good or gate-output net over 0.30 of the supply | none over at either level; worst slice clock 0.220, reset 0.218, scan enable 0.232; top clock 0.247, reset 0.249, scan enable 0.254, clamp 0.255, power-good 0.223, gate output 0.208 | `make noise` |
+| Clock current | RMS current of every clock net within the DC limit of its drawn wire and of its vias' cuts (the team's rule) | no net over at either level; worst tree net 0.287 mA in the slice and 0.254 mA at the top, against 0.40 mA for one Via1 cut | `make em-clock`, `make clock-figures` |
+| Current density of the grids | the process specification's limits, at 1.25 x the transform window's power | every piece within its limit; worst 46.8% (top VSS tap), 16.1% in the slice (VDD_SW Metal1 rails) | `make em` |
+| Timing views | one view set for every stage and sign-off | the kit's Liberty at all three corners in every stage and check; 0 reads outside the set | `make check-liberty` (run by the final stages) |
+| AHB-Lite clock and crossings | 50 MHz, asynchronous, bounded by 9.6 ns | crossings and bounds pass | top sign-off (crossings, sdc, constrained) |
+| Scan shift | 25 MHz | shift setup slice +26.43 ns, top +3.745 ns | whole sign-off |
+| Port budgets | spectra 3.8 ns, results 4.3 ns, gate pulse 3.4 ns, AHB-Lite 10 ns | sdc and slack pass | top sign-off |
+| Spectrum rate | one spectrum per 64 cycles | 64 cycles | bench workload run |
+| Frame to last result | 25,000 cycles with two lanes | 22,576 cycles, two lanes (`CAPABILITY.LANES` reads 2) | bench workload run, top sign-off goals |
+| Gate pulse after strobe | at most 4 cycles, fixed | 2 cycles | bench workload run |
+| Outline | rectangle 1.3:1 | 3,990.24 x 3,069.36 um and 957.28 x 2,455.26 um as in 1.0; die-area goals met | sign-off (placement, goals) |
+| Slice utilization | 53% | 54.73% (cells and macros over the core, spares in, decap out) | slice sign-off (placement) |
+| Decoupling capacitance | a cycle's charge within 120 mV (specification, Grid and IR drop): 3.48 nF a slice, 1.39 nF at the top | slice 3.52 nF on VDD_SW, top 1.41 nF on VDD (estimates); 14.1 nF on the VDD_SW switch | `make slice-check-decap top-check-decap` |
+| Spare cells | about 1% of the placed cells | 10 groups (140 cells with 40 diodes) a slice, 18 groups (252 cells with 72 diodes) at the top | `make netlist-spares`, `make spares-table` |
+| Routing ahead of detailed routing | no global-route overflow | top 0; slice 1 track over the global router's adjusted capacity on one Metal2 edge, which the router reports as having free tracks (see Closed and open) | flow logs (final congestion report) |
+| Routing layers | slices Metal1 to Metal5, top to TopMetal1, TopMetal2 supplies only | pass | whole sign-off (routing) |
+| Supply taps | 6 VDD_SW, 4 VDD, 6 VSS on TopMetal2 | as specified, in `signoff/hdm_top.power.toml` | top sign-off (ir) |
+| Power in the transform window | | slice 54.3 mW, top 238.4 mW with the slices; by group in `runs/power_split.rst` | whole sign-off (power), `make power-split` |
+| Static IR drop | 2% at 1.25 x the power of the dense transform, split 0.8% slice and 0.8% top | slice VDD_SW 0.110%, VSS 0.091%; top VDD 0.146%, VDD_SW 0.414%, VSS 0.359% | whole sign-off (power, ir) |
+| Clock-pin slew, typical | 150 ps | slice 88.0 ps, top 83.1 ps | whole sign-off (clocks) |
+| DRC and LVS | no violation | 0 and clean at both levels, decap and spares included (the slice with the kit's extra rules; the top without them in its sign-off, as allowed over 10,000 cells, and with them in a run of its own: 862 rules, 0 markers, 48 minutes) | whole sign-off (drc, lvs), `make top-extra-drc` |
+| Antennas across the slice edge | ratio at most 220 by the stricter deck | 0 markers on the merged GDS | `make antenna-strict` |
+| Netlist checks on the final netlists | clamps and UPF, four-state reset, scan flush, BIST, power cycle, spares | clamp and UPF items, reset four-state on RTL and netlist, scan flush, BIST, power cycle by command and by unrequested falls, 28 spare groups, all pass | `make netlist-checks` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines and branches, 93.3% of mutants and 90.0% of control mutants at each level; the survivors planted by `make mutant-tests` | whole sign-off, `make unit` |
+| Cells | statement of work: about 78,000 placed; planned 16,000 a slice and 14,000 at the top, corrected at RTL freeze | 6,326 a slice and 13,688 at the top after synthesis; 60,536 placed in all with the spares (4 x 10,094 and 20,160), decap and fill not counted | whole sign-off (size, placement) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, slice abstracts | the text views of both levels committed in `views/` and held equal at sign-off; GDS, netlists and SPEF built by `make handoff` | `make handoff` (`check-views`, `check-handoff-sdc`) |
 
-* The clock current check counts each via's cuts as drawn, the router's own
-  vias included, takes each wire's drawn width, and judges every clock tree net
-  above one cut's limit (`make em-clock`; `make em-trunk-cuts` shows it read a
-  one-cut trunk over and a two-cut trunk within). On the release 1.4 layouts it
-  finds 19 slice nets and 11 top nets over the team's rule, up to 1.21 mA.
-* Both levels' clock trees now keep every net within one via cut's current
-  (worst 0.308 mA in the slice, 0.317 mA at the top). Wide wires with the
-  kit's double-cut vias were tried first and dropped: the router kept
-  single-cut vias, and the wider wire raised the current. The trees are built
-  from smaller buffers, and heavily loaded or long nets are split
-  (`flow/common/clock_rule.tcl`). The slice's clock latency rose from 2.4 to
-  3.5 ns at the slow corner.
-* The slice's `scan_en` is a planned buffer tree of segments of 300 um at
-  most, checked by `make slice-scan`; the noise passes run three times, each
-  checked on its own layout. No scan-enable net of either level is over the
-  noise margin (slice worst 0.211, was 0.327).
-* The top's drc with the kit's extra rules has its own configuration and
-  target (`make top-extra-drc`). Its one run, on the release 1.4 layout,
-  passed all 862 rules in 44 minutes.
-* Power is split by group (`make power-split`, `make power-accumulation`,
-  `runs/power_split.rst`), so far on the release 1.4 build.
-* The metal-only change is scripted through its tries, checks and whole
-  sign-offs (`make eco-trial-*`), and was proved with `--only` runs on copies of
-  the release 1.4 databases. The top's checked GDS had pulled in the SRAMs'
-  bit cells because no passing slice run was found; the configuration now names
-  the slice's release run (`runs/metal_eco.rst`).
+### Changes from release 1.4
 
-Open on `main`, so release 1.5 was not built:
-
-* The top misses setup with crosstalk by 0.125 ns (`make crosstalk`, which
-  fails the build). Its worst path is the `m_axis_tready` input into the
-  merge's FIFO counters, whose clock now follows the slices' longer latency.
-* Seven clock nets are over the noise margin (two in the slice, five at the
-  top, up to 0.402 of the supply), all long nets behind fourth-size drivers.
-* The release build, the release runs, the extra-rules drc on a release 1.5
-  GDS, the four whole sign-offs of the metal-only variants and the power split
-  of release 1.5 have not run. Clock power, skew and clock-pin slew of the new
-  trees were not taken.
+* Clock current. The trunk check counts each via's cuts as drawn, the router's own vias
+  included, takes each wire's drawn width, and judges every clock tree net above one cut's
+  limit (`make em-trunk-cuts` shows it read a one-cut trunk over and a two-cut trunk within).
+  On the release 1.4 layouts it finds 19 slice nets and 11 top nets over the rule, up to
+  1.21 mA. Wide wires with the kit's double-cut vias were tried and dropped: the router kept
+  single-cut vias, and the wider wire raised the current. The trees are now built from smaller
+  buffers, heavily loaded or long nets are split (`flow/common/clock_rule.tcl`), the top's
+  tree keeps the way between its cells within 250 um, and clock nets over the noise margin
+  take a repeater for all their loads or a copy of their driver. No clock net of either level
+  is over the rule; the slice's clock latency rose from 2.1 to 2.4 ns to 3.1 to 3.5 ns at the
+  slow corner, and the top's from 3.5 to 3.6 ns to 5.6 to 5.9 ns.
+* Scan enable. The slice's `scan_en` is a planned buffer tree of segments of 300 um at most
+  (`make slice-scan`); the noise passes run three times, each checked on its own layout.
+* Crosstalk. Each level's last repair also repairs hold with the crosstalk term on. The top's
+  last repair holds data edges to 0.6 ns at the slow corner before it repairs timing, and
+  the layout's extra hold on the top's `clk` inputs follows the new trees (0.1 ns, was
+  0.3 ns); the top keeps 0.1 ns more hold on its `clk` outputs for the hand-off constraints'
+  flat reading.
+* The top's drc with the kit's extra rules has its own configuration (`make top-extra-drc`).
+* Power is split by group for the transform window and for an accumulation interval
+  (`make power-split`, `make power-accumulation`, `runs/power_split.rst`).
+* The metal-only change is scripted through its tries, checks and whole sign-offs
+  (`make eco-trial-*`); the top's checked GDS names the slice's release run, so the slice is
+  a black box there (`runs/metal_eco.rst`).
 
 ## Release 1.4
 
@@ -147,59 +177,62 @@ parasitics and 5% derates. The changes against release 1.3 are recorded in
 
 ## Closed and open
 
-This section describes release 1.4 (commit 02e7572). What `main` changed since,
-and what is open there, is listed under Work toward release 1.5.
+This section describes release 1.5, whose figures come from the release build of commit
+ca4d45b.
 
 Closed: both levels are built from the RTL on the kit's views and pass their whole and
-release sign-off runs, DRC and LVS are clean at both levels, global route ends without
-overflow at either level ahead of detailed routing, every stage of the build reads one
-Liberty file for each view, and the project's own checks listed above pass on the final
-layouts and netlists of the same build. The flow's final timing equals sign-off's within
-1 ps, and its last repair reads the same parasitics, modes and port budgets. Every path of
-both levels and flat meets setup and hold with crosstalk. No reset, clock, clamp-enable,
-power-good or gate-output net is over its noise margin, and no piece of either grid is over
-the kit's current limit. The crosstalk, noise and grid checks were each seen to fail on a bad
-input (`make crosstalk-negative`, `make noise-negative`, `make em-negative`). No item is
-listed as pending.
+release sign-off runs, DRC and LVS are clean at both levels, the top's drc with the kit's
+extra rules found no marker, every stage of the build reads one Liberty file for each view,
+and the project's own checks listed above pass on the final layouts and netlists of the same
+build. Every path of both levels and flat meets setup and hold with crosstalk. No reset,
+clock, scan-enable, clamp-enable, power-good or gate-output net is over its noise margin, no
+clock net of either level is over the team's current rule with cuts counted as drawn, and no
+piece of either grid is over the kit's current limit. The crosstalk, noise and grid checks
+were each seen to fail on a bad input (`make crosstalk-negative`, `make noise-negative`,
+`make em-negative`), and the trunk check on a one-cut trunk (`make em-trunk-cuts`). The
+metal-only change was made on copies of the release databases, a spare buffer put into a net
+whose new route breaks the antenna rule and cured once by a spare diode and once by a jumper at
+each level; no try moved a clock net, and each of the four changed layouts passed its whole
+sign-off with the base layers frozen, the netlist checks and the stricter antenna deck
+(`runs/metal_eco.rst`). No item is listed as pending.
 
 Open, and not signed off beyond what the command judges:
 
-* The metal-only steps were tried on copies of the release 1.4 databases at both levels, with a
-  spare buffer put into a net whose new route breaks the antenna rule, cured once by a spare
-  diode and once by a jumper. `frozen` (base layers kept), `equiv`, `routing` and `antenna`
-  passed for all four, and only Metal2 to Metal5 and Via1 to Via4 changed. `drc` and `lvs`
-  passed for the slice's two variants; for the top's they were not finished (the top's
-  `drc` of the diode variant was stopped after 78 minutes). The jumpers moved up to 40 other
-  nets, clock nets among them, and slack, electrical and clocks were not run on the changed
-  layouts (`runs/metal_eco.rst`).
-* Three scan-enable nets of the slice are over the noise margin (0.310 to 0.327 of the
-  supply against 0.30). `scan_en` is held low in functional operation; a glitch there would
-  load a scan input for one cycle.
+* The metal-only variants are scratch layouts: no views were written for them, and the change
+  is a spare buffer in a net of ample slack, not a functional patch. On the release 1.5 slice
+  the spare had to be taken 600 um from the net's driver, not 400, for its route to break the
+  antenna rule below Metal4.
+* The slice's global route ended with one track over the router's adjusted capacity on one
+  Metal2 edge, at (849.6, 417.6) to (878.4, 446.4) um in the east margin beside bank 3's band,
+  where the clock buffers of bank 3's trunk now stand; the router reports that edge as having
+  free tracks, and detailed routing finished with no violation. Release 1.4 and the working
+  builds before the last clock changes ended with none.
+* The top's last repair adds 1,116 hold buffers in its hold repair with the crosstalk term,
+  whose reading put hold at -0.25 ns where `make crosstalk` reads +0.06 ns on the final
+  layout; the top's final netlist holds 1,902 hold cells against 141 in release 1.4. The two
+  readings were not reconciled.
+* The slice's clock skew at the registers rose from 319 to 443 ps, and the top's from 74 to
+  302 ps at the slow corner (`make clock-figures`); both levels meet setup and hold with it.
 * The noise figures are bounds of the project's own (all aggressors switching together at
   their fastest slews, a lumped time constant), against a margin of 0.30 of the supply that
   was chosen here from the library's 50% threshold. No glitch was simulated, and timing
   windows are not used.
 * The crosstalk term is the router's model, not compared with a circuit simulation or
   another timer. Flat crosstalk timing reads netlists, so it sees no wire neighbours across
-  the slice's edge, and no extraction couples the top's wires to wires inside a slice.
-* The clock trunks' RMS current is over the team's own rule on one net at each level (the
-  slice's `clock_root`, 191% of one via cut; the top's `clknet_1_0_0_hclk`, 108%). The
-  corrected check of `main` judges every tree net, and finds 19 slice and 11 top nets over
-  the rule in release 1.4, the worst at 302% and 186% of one cut. The kit
-  gives no RMS limit, and these nets were not changed. The slice's figure comes from `make
-  em-slice` run again on the release build after commit 360b356, whose trunk walk passes the
-  antenna diode that now sits on `clk`; the release build's own run had stopped at `clk`.
+  the slice's edge, and no extraction couples the top's wires to wires inside a slice. Every
+  clock net entry of the crosstalk analysis reads a delta of 0.0 to 0.1 ps; whether the
+  analysis computes coupling on clock nets at all was not checked.
+* The clock current rule is the team's own (the kit gives no RMS limit), and the currents
+  come from the trunk check's formula at the fast corner, not from a simulation.
 * The kit's current limits hold at 105 C; the derating to the 125 C corner (about half the
   current) rests on assumed constants. The SRAMs' internal grids are not analysed.
 * The decap capacitance is an estimate from the cells' gate area and the kit's oxide
   thickness, and the 120 mV droop allowance was chosen here, since the specification gives
   no figure for it. The switch's in-rush figure counts only the decap.
-* The kit's extra DRC rules at the top, and its density rules and metal fill at both levels,
-  were not run. They are left to the chip (`doc/integration.rst`, Obligations of the chip).
-* The slice's worst hold (+0.093 ns) is an input port path under the slice's port budget.
+* The kit's density rules and metal fill were not run at either level. They are left to the
+  chip (`doc/integration.rst`, Obligations of the chip).
+* The slice's worst hold (+0.097 ns) is an input port path under the slice's port budget.
   Flat timing replaces that budget by the top's drivers.
-* The slice's last repair now adds 145 hold buffers, against 89 in release 1.3, because it
-  reads sign-off's extraction and keeps the 0.1 ns hold margin that crosstalk needs.
 * The release 1.1 layout was not kept, so the setup gain between releases 1.1 and 1.2 rests
   on release 1.1's recorded report of the path, not on its layout.
 * Mutants that survive the bench: at the slice the BIST comparator stuck off (two) and two in
@@ -213,14 +246,15 @@ Open, and not signed off beyond what the command judges:
   (`hresetn`, released synchronously to `hclk` as AMBA requires, and the scan inputs).
 * The hand-off SDC's output delays are numbers, so they give the chip no credit for the clock
   path that a port register shares with the reference register, and the numbers need a
-  propagated clock.
+  propagated clock; the top keeps 0.1 ns more hold on its `clk` outputs for that reason.
 * The IR drop at 1.25 times the power is scaled from the measured drop; the grid current
   runs at that power report drops only as a by-product.
 * The gate-level power-cycle run takes one unrequested fall of `pwr_good` in a stalled
   readout; other fall points in a readout are covered by the RTL bench.
 
-Release 1.3 (commit 4c25751) is described in `doc/release_notes.rst`, with releases 1.2
-(commit b2af837), 1.1 (commit 87cd628) and 1.0 (commit 520f6ac).
+Release 1.4 (commit 02e7572) and release 1.3 (commit 4c25751) are described above and in
+`doc/release_notes.rst`, with releases 1.2 (commit b2af837), 1.1 (commit 87cd628) and 1.0
+(commit 520f6ac).
 
 ## Building and testing
 
@@ -244,8 +278,8 @@ project's own netlist checks with the spare check (`tests/netlist`), and ends wi
 handoff`, which gathers the views and check results into `build/handoff` with a manifest,
 and then runs the crosstalk timing (`make crosstalk`), the noise report (`make noise`) and
 the grids' current density (`make em`), of which crosstalk and current density fail the
-build. `SIGNOFF_ARGS=--record` records the figures. It took 66 minutes on 15 cores at
-`THREADS=4` for release 1.4. `make correlation` times the routed slice with the flow's old
+build. `SIGNOFF_ARGS=--record` records the figures. It took 75 minutes on 15 cores at
+`THREADS=4` for release 1.5 (66 for release 1.4). `make correlation` times the routed slice with the flow's old
 and new timing terms one at a time. `VIEW_SET` selects the cell and SRAM views (`kit` by default, `stock` for the
 layout flow's copy), and the build fails if two of its stages read different Liberty files
 (`make check-liberty`). The Makefile includes the flow fragments in
