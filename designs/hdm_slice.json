@@ -49,6 +49,7 @@
       "rtl/hdm_acq_ctrl.sv",
       "rtl/hdm_result_fifo.sv",
       "rtl/hdm_result_merge.sv",
+      "rtl/hdm_fail_flag.sv",
       "rtl/hdm_power_ctrl.sv",
       "rtl/hdm_slice_band.sv",
       "rtl/hdm_top.sv",

@@ -72,8 +72,10 @@ module hdm_acq_ctrl (
   assign drop_kept = gate_stop;
   assign refused = (cmd_start & ~start_ok) | (cmd_bist & ~bist_ok) | (cmd_abort & ~running);
 
-  assign priming = (state == RUN) & ~gate_keeping;
-  assign acquiring = ((state == RUN) & gate_keeping) | (state == LAST);
+  // the gate sequencer ends its run at the last kept strobe, one edge before RUN gives way to
+  // LAST, so priming needs the run still active and that cycle counts as acquiring
+  assign priming = (state == RUN) & gate_active & ~gate_keeping;
+  assign acquiring = running & ~priming;
   assign transforming = state == TRANSFORM;
   assign frame_counted = (state == TRANSFORM) & frame_sent;
 

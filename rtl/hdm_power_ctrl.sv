@@ -48,10 +48,11 @@ module hdm_power_ctrl (
   // a fall of pwr_good while armed sets the flag at once, and its release is synchronized
   assign fault_n = pwr_good | ~armed;
 
-  hdm_reset_sync u_fail_flag (
+  hdm_fail_flag u_fail_flag (
     .clk(clk),
-    .arst_n(fail_set_n),
-    .rst_n(fail_n)
+    .set_n(fail_set_n),
+    .held(clamp_held),
+    .flag_n(fail_n)
   );
 
   hdm_sync u_fail_sync (
@@ -61,7 +62,8 @@ module hdm_power_ctrl (
     .q(failed)
   );
 
-  // the flag raises the clamps without waiting for a clock edge
+  // the flag raises the clamps without waiting for a clock edge, and is released only after
+  // clamp_held is set, so the enable never falls between a failure and the controller's hold
   assign clamp = clamp_held | ~fail_n;
 
   assign armed_state = (state == RESET) | (state == RELEASE) | (state == ON);

@@ -63,7 +63,9 @@ module hdm_slice_ctrl #(
             state <= IDLE;
             count <= '0;
             ready <= 1'b1;
-            bist_done <= bist_run;
+            // only the clear that ends a BIST run raises bist_done; other clears leave it
+            if (bist_run)
+              bist_done <= 1'b1;
             bist_run <= 1'b0;
           end
         end

@@ -95,7 +95,7 @@ reason = "the board's rail monitor, sampled by a two-stage synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["pwr_good"]
-to = ["u_power.u_fail_flag.meta", "u_power.u_fail_flag.rst_n"]
+to = ["u_power.u_fail_flag.meta", "u_power.u_fail_flag.flag_n"]
 reason = "an unrequested fall sets the fail flag at once, and its release passes the flag's own synchronizer"
 
 [[crossing]]

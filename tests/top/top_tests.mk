@@ -6,7 +6,7 @@ HOST_RTL := rtl/hdm_pkg.sv rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_test_ac
 	rtl/hdm_ahb_slave.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv
 INPUT_RTL := rtl/hdm_pkg.sv rtl/hdm_gate_seq.sv rtl/hdm_record_fifo.sv rtl/hdm_input_dist.sv
 MERGE_RTL := rtl/hdm_pkg.sv rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv
-POWER_RTL := rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_power_ctrl.sv
+POWER_RTL := rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_fail_flag.sv rtl/hdm_power_ctrl.sv
 BAND_RTL := rtl/hdm_slice_band.sv
 
 # the top without its slices, whose pins a stand-in in the bench shows; the two
@@ -14,7 +14,7 @@ BAND_RTL := rtl/hdm_slice_band.sv
 PINS_RTL := rtl/hdm_pkg.sv rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_test_access.sv \
 	rtl/hdm_ahb_slave.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv rtl/hdm_gate_seq.sv \
 	rtl/hdm_record_fifo.sv rtl/hdm_input_dist.sv rtl/hdm_acq_ctrl.sv rtl/hdm_power_ctrl.sv \
-	rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv rtl/hdm_slice_band.sv rtl/hdm_iso_clamp.sv \
+	rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv rtl/hdm_slice_band.sv rtl/hdm_iso_clamp.sv rtl/hdm_fail_flag.sv \
 	rtl/hdm_clock_gate.sv rtl/hdm_top.sv
 PINS_CELLS := build/tb/cells/sg13g2_cells.sv
 
