@@ -89,10 +89,10 @@ set_max_delay 9.6 -ignore_clock_latency -from [get_ports pwr_good]
 # no hold on an asynchronous input
 set_false_path -hold -from [get_ports pwr_good]
 
-# rst_n and hresetn assert asynchronously, and each reaches the other clock's
-# half of every crossing through a synchronizer, so their wires are bounded
-# like pwr_good. hresetn also clears the hclk registers directly, and the
-# bound keeps its release well inside one hclk period.
+# rst_n and hresetn assert asynchronously. rst_n reaches the reset synchronizer
+# and the power-fail flag, and hresetn clears the hclk registers directly, so
+# their wires are bounded like pwr_good, and the bound keeps the release of
+# hresetn well inside one hclk period.
 set_max_delay 9.6 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # no hold on an asynchronous reset input
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -40,6 +40,7 @@
       "rtl/hdm_clock_gate.sv",
       "rtl/hdm_iso_clamp.sv",
       "rtl/hdm_test_access.sv",
+      "rtl/hdm_toggle_sync.sv",
       "rtl/hdm_cmd_sync.sv",
       "rtl/hdm_ahb_slave.sv",
       "rtl/hdm_reg_file.sv",

@@ -3,14 +3,10 @@ module hdm_test_access (
   input  logic       rst_n,
   input  logic       hresetn,
   input  logic       core_sync_n,
-  input  logic       host_in_core_n,
-  input  logic       core_in_host_n,
   input  logic       fault_n,
   input  logic [3:0] slice_band_rst_n,
   output logic       core_rst_n,
   output logic       host_rst_n,
-  output logic       cross_core_rst_n,
-  output logic       cross_host_rst_n,
   output logic       fail_set_n,
   output logic [3:0] slice_rst_n
 );
@@ -18,8 +14,6 @@ module hdm_test_access (
   // in test_mode the tester's rst_n drives every asynchronous reset and set directly
   assign core_rst_n = test_mode ? rst_n : core_sync_n;
   assign host_rst_n = test_mode ? rst_n : hresetn;
-  assign cross_core_rst_n = test_mode ? rst_n : core_sync_n & host_in_core_n;
-  assign cross_host_rst_n = test_mode ? rst_n : hresetn & core_in_host_n;
   assign fail_set_n = test_mode ? rst_n : fault_n & rst_n;
   assign slice_rst_n = test_mode ? {4{rst_n}} : slice_band_rst_n;
 

@@ -101,7 +101,13 @@ reason = "an unrequested fall sets the fail flag at once, and its release passes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_sync.request", "u_cmd_sync.ack"]
-reason = "toggle request from hclk and toggle acknowledge from clk of the command handshake"
+stages = 3
+reason = "toggle request from hclk and toggle acknowledge from clk of the command handshake, one stage longer than the live flags so that a reset of the far half is seen no later than the toggle it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_sync.live", "u_cmd_sync.core_ready"]
+reason = "each half's live flag, on which the other half clears its own toggle at an edge of its own clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -118,18 +124,14 @@ reason = "read word held stable by the clk side until the host side takes it on 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously and released through the reset synchronizers of both clocks"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_host_in_core.meta", "u_host_in_core.rst_n"]
-reason = "reaches the clk half of every crossing through its own synchronizer"
+to = ["u_core_reset.meta", "u_core_reset.rst_n", "u_power.u_fail_flag.meta", "u_power.u_fail_flag.flag_n"]
+reason = "asserted asynchronously and released through the core reset synchronizer, or through the fail flag's own stages where it sets that flag"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "the host releases hresetn synchronously to hclk (integration notes, Clocks and resets), so it is the hclk registers' own reset"
+to = ["u_ahb.state", "u_ahb.ahb_readyout", "u_ahb.ahb_resp", "u_ahb.ahb_rdata", "u_ahb.launch_index", "u_ahb.launch_write", "u_ahb.settle", "u_cmd_sync.request", "u_cmd_sync.live", "u_cmd_sync.ack_last", "u_cmd_sync.u_ready_sync.meta", "u_cmd_sync.u_ready_sync.q", "u_cmd_sync.u_ack_sync.meta", "u_cmd_sync.u_ack_sync.settle", "u_cmd_sync.u_ack_sync.q"]
+reason = "the host releases hresetn synchronously to hclk (integration notes, Clocks and resets), so it is the own reset of these hclk registers, and no clk register loads one of them except through a synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -29,20 +29,16 @@ module tb_host_port;
 
   // host side of the block, wired as in the top
   logic core_sync_n;
-  logic host_in_core_n;
-  logic core_in_host_n;
   logic core_rst_n;
   logic host_rst_n;
-  logic cross_core_rst_n;
-  logic cross_host_rst_n;
   logic fail_set_n;
   logic [3:0] slice_rst_n;
-  logic core_live;
+  logic live;
+  logic core_ready_seen;
   logic launch;
   logic [3:0] launch_index;
   logic launch_write;
   logic done;
-  logic pending;
   logic [31:0] done_rdata;
   logic access;
   logic [3:0] access_index;
@@ -58,34 +54,28 @@ module tb_host_port;
   logic [5:0] gate_width;
 
   hdm_reset_sync u_core_reset (.clk(clk), .arst_n(rst_n), .rst_n(core_sync_n));
-  hdm_reset_sync u_host_in_core (.clk(clk), .arst_n(hresetn), .rst_n(host_in_core_n));
-  hdm_reset_sync u_core_in_host (.clk(hclk), .arst_n(rst_n), .rst_n(core_in_host_n));
 
   hdm_test_access u_test_access (
-    .test_mode(test_mode), .rst_n(rst_n), .hresetn(hresetn),
-    .core_sync_n(core_sync_n), .host_in_core_n(host_in_core_n), .core_in_host_n(core_in_host_n),
+    .test_mode(test_mode), .rst_n(rst_n), .hresetn(hresetn), .core_sync_n(core_sync_n),
     .fault_n(1'b1), .slice_band_rst_n(4'hF),
     .core_rst_n(core_rst_n), .host_rst_n(host_rst_n),
-    .cross_core_rst_n(cross_core_rst_n), .cross_host_rst_n(cross_host_rst_n),
     .fail_set_n(fail_set_n), .slice_rst_n(slice_rst_n)
   );
-
-  hdm_sync #(.RESET_VALUE(1'b1)) u_core_live (.clk(hclk), .rst_n(host_rst_n), .d(core_in_host_n), .q(core_live));
 
   hdm_ahb_slave u_ahb (
     .hclk(hclk), .rst_n(host_rst_n),
     .ahb_sel(ahb_sel), .ahb_addr(ahb_addr), .ahb_trans(ahb_trans), .ahb_write(ahb_write),
     .ahb_size(ahb_size), .ahb_ready(ahb_readyout),
     .ahb_rdata(ahb_rdata), .ahb_readyout(ahb_readyout), .ahb_resp(ahb_resp),
-    .core_live(core_live), .launch(launch), .launch_index(launch_index), .launch_write(launch_write),
-    .done(done), .pending(pending), .done_rdata(done_rdata)
+    .live(live), .core_ready(core_ready_seen), .launch(launch), .launch_index(launch_index),
+    .launch_write(launch_write), .done(done), .done_rdata(done_rdata)
   );
 
   hdm_cmd_sync u_cmd_sync (
-    .hclk(hclk), .host_rst_n(cross_host_rst_n),
+    .hclk(hclk), .host_rst_n(host_rst_n),
     .launch(launch), .launch_index(launch_index), .launch_write(launch_write), .launch_wdata(ahb_wdata),
-    .done(done), .pending(pending), .done_rdata(done_rdata),
-    .clk(clk), .core_rst_n(cross_core_rst_n),
+    .live(live), .core_ready_seen(core_ready_seen), .done(done), .done_rdata(done_rdata),
+    .clk(clk), .core_rst_n(core_rst_n),
     .access(access), .access_index(access_index), .access_write(access_write),
     .access_wdata(access_wdata), .access_rdata(access_rdata)
   );

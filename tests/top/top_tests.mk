@@ -3,7 +3,7 @@ VERILATOR ?= verilator
 TOP_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
 HOST_RTL := rtl/hdm_pkg.sv rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_test_access.sv \
-	rtl/hdm_ahb_slave.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv
+	rtl/hdm_ahb_slave.sv rtl/hdm_toggle_sync.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv
 INPUT_RTL := rtl/hdm_pkg.sv rtl/hdm_gate_seq.sv rtl/hdm_record_fifo.sv rtl/hdm_input_dist.sv
 MERGE_RTL := rtl/hdm_pkg.sv rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv
 POWER_RTL := rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_fail_flag.sv rtl/hdm_power_ctrl.sv
@@ -12,7 +12,7 @@ BAND_RTL := rtl/hdm_slice_band.sv
 # the top without its slices, whose pins a stand-in in the bench shows; the two
 # kit cells come from the stand-ins that tb/bench.mk writes
 PINS_RTL := rtl/hdm_pkg.sv rtl/hdm_sync.sv rtl/hdm_reset_sync.sv rtl/hdm_test_access.sv \
-	rtl/hdm_ahb_slave.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv rtl/hdm_gate_seq.sv \
+	rtl/hdm_ahb_slave.sv rtl/hdm_toggle_sync.sv rtl/hdm_cmd_sync.sv rtl/hdm_reg_file.sv rtl/hdm_gate_seq.sv \
 	rtl/hdm_record_fifo.sv rtl/hdm_input_dist.sv rtl/hdm_acq_ctrl.sv rtl/hdm_power_ctrl.sv \
 	rtl/hdm_result_fifo.sv rtl/hdm_result_merge.sv rtl/hdm_slice_band.sv rtl/hdm_iso_clamp.sv rtl/hdm_fail_flag.sv \
 	rtl/hdm_clock_gate.sv rtl/hdm_top.sv
