@@ -50,12 +50,12 @@ Findings
    * - R6
      - Independent resets broke the crossings and the AHB-Lite port. ``hresetn`` alone cleared the request toggle while the ``clk`` side still held the old value, which made a phantom write of 0 to offset 0. ``rst_n`` alone repeated the last command. A write in the first ``hclk`` cycle after ``hresetn`` met logic still in reset and was answered OKAY and lost.
      - high
-     - Both halves of each crossing are reset by both resets, each synchronized across. Configuration is copied into ``clk`` registers through the handshake. Accesses behind ``rst_n`` get ERROR, and the interface document gives the outcome of each reset alone and of the first access after it.
+     - Each half of the crossing is reset by its own domain's reset alone and hears of the other's through a synchronized live flag, on which it clears its own toggle at an edge of its own clock. The toggles pass one stage more than the live flags, and the ``clk`` half waits after its reset until it has seen the ``hclk`` half not live, so no command is repeated or invented and no register loads from a register that the other domain's reset clears. Configuration is copied into ``clk`` registers through the handshake. Accesses behind ``rst_n`` get ERROR, and the interface document gives the outcome of each reset alone and of the first access after it.
      - Run ``resets``.
    * - R7
      - An unrequested fall of ``pwr_good`` could not raise the clamps at once. Through the synchronizer the clamps rose two or three edges late, unknown values from the dying slices reached the merge's FIFO pointers, and ``m_axis_tvalid`` stayed unknown until ``rst_n``. A 5 ns low pulse was never sampled. A one-cycle catch aborted the frame but never reset the slices.
      - high
-     - ``pwr_good`` sets a fail flag asynchronously, released through the synchronizer and ORed into the clamp enable. The flag aborts the frame, reaches the merge (S2 below) and holds the off state until ``POWER_UP``.
+     - ``pwr_good`` sets a fail flag asynchronously, which is ORed into the clamp enable. Its release starts only once the power controller holds the clamps itself and then passes two stages, so the enable never falls in between. The flag aborts the frame and reaches the merge (S2 below), and the controller holds the off state until ``POWER_UP``.
      - Run ``power`` with falls in each phase and 2 ns pulses at several offsets, and the power-cycle run on the final netlist.
    * - R8
      - BIST against functional traffic broke the macro's ``A_BIST_EN`` rule. Started during a transform pass, with every bank busy in every cycle, it put accesses in the cycles around the edges of ``A_BIST_EN``. The March test then overwrote the frame, and the next frame started on the March pattern.

@@ -32,8 +32,10 @@ Clocks and resets
 
 The minimum length of ``rst_n`` and of ``hresetn`` is 40 ns, which is two
 ``hclk`` periods and four ``clk`` periods. Both act asynchronously, so every
-register that a reset clears is cleared within that time, and each reset reaches
-the far half of every crossing through its own synchronizer.
+register that a reset clears is cleared within that time. Each reset clears
+registers of its own domain only, and the far half of each crossing clears its
+own state at an edge of its own clock once it has seen the reset through a
+synchronizer.
 
 What each reset does alone:
 
@@ -44,13 +46,14 @@ What each reset does alone:
   registers ``PERIODS`` and ``GATE_WIDTH`` return to their reset values. The
   AHB-Lite port keeps working: an access whose address phase falls while the
   ``clk`` domain is in reset gets an ERROR response and has no effect. For an
-  access that starts in the first four ``hclk`` cycles after ``rst_n`` rises,
+  access that starts in the first six ``hclk`` cycles after ``rst_n`` rises,
   the order is free: it either gets ERROR and has no effect, or completes with
   OKAY and takes effect. Later accesses complete normally.
 * ``hresetn`` clears the AHB-Lite interface and the ``hclk`` half of each
-  crossing, and, through a synchronizer, the ``clk`` half of each crossing. An
-  access in progress is abandoned. A command whose request had not yet reached
-  the ``clk`` domain is lost; one that had reached it has taken effect. No
+  crossing, and the ``clk`` half of each crossing clears its own state once the
+  reset has passed its synchronizer. An access in progress is abandoned. A
+  command whose request had not yet reached the ``clk`` domain is lost, and one
+  that had reached it has taken effect. No
   command is repeated or invented. Every ``clk``-domain register, the
   acquisition, the result stream and the power state are unaffected. An access
   whose address phase is in the first cycle after ``hresetn`` rises completes

@@ -479,16 +479,24 @@ Clocks, resets and modes
      - Clamp enable and slice resets held by case analysis, both clocks at speed.
      - The always-on logic. The slice clock stays propagated, because a stopped clock would leave the slices' arcs unclocked.
 
-The port resets are ``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Each is
-asserted asynchronously and released through a two-stage synchronizer in its own
-domain, and each also reaches the far half of each crossing through a
-synchronizer in the other domain. A reset of one domain alone therefore clears
-both halves of each handshake, so no command is repeated or invented. The slice
-reset is driven on each slice's ``rst_n`` by the power controller. The minimum
-lengths and the effect of each reset alone are given in the interface document
-(Clocks and resets). Assertion is asynchronous at all registers, synchronizer
-stages included, so each register that a reset clears is clear well within that
-length.
+The port resets are ``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Both are
+asserted asynchronously. ``rst_n`` is released through a two-stage synchronizer,
+and the host releases ``hresetn`` synchronously to ``hclk``. Each reset clears
+registers of its own domain only. The two halves of the command handshake tell
+each other of a reset through a live flag each, which the far half reads through
+a two-stage synchronizer. The ``hclk`` half is live while it sees the ``clk``
+half ready, and after its own reset the ``clk`` half becomes ready only once it
+has seen the ``hclk`` half not live. While the far half is not live, a half
+clears its toggle at an edge of its own clock. The toggles pass three stages, one
+more than the live flags, so a half sees a reset of the far half no later than
+the change of the toggle that the reset cleared. A reset of one domain alone
+therefore clears both halves of the handshake, no command is repeated or
+invented, and no register is loaded from a register that the other domain's
+reset clears. The payload and the read word have no reset. The slice reset is
+driven on each slice's ``rst_n`` by the power controller. The minimum lengths
+and the effect of each reset alone are given in the interface document (Clocks
+and resets). Assertion is asynchronous at every register that a reset clears,
+synchronizer stages included, so each is clear well within that length.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +508,7 @@ length.
    * - Commands
      - ``hclk``
      - ``clk``
-     - Toggle handshake with the payload held stable until acknowledged.
+     - Toggle handshake with the payload held stable until acknowledged. The toggles pass three stages, and each half's live flag two.
    * - ``PERIODS`` and ``GATE_WIDTH``
      - ``hclk``
      - ``clk``
@@ -513,10 +521,14 @@ length.
      - pin
      - ``clk``
      - Two-stage synchronizer, plus the asynchronous set of the fail flag.
-   * - ``rst_n``, ``hresetn``
+   * - ``rst_n``
      - pin
-     - both
-     - Reset synchronizers with asynchronous assertion.
+     - ``clk``
+     - Reset synchronizer with asynchronous assertion, and the asynchronous set of the fail flag.
+   * - ``hresetn``
+     - pin
+     - ``hclk``
+     - Asynchronous assertion, released synchronously by the host.
 
 There is no other asynchronous input.
 
@@ -569,13 +581,15 @@ the slices come back from reset with credits that match the merge.
 Power failure
 ~~~~~~~~~~~~~
 
-A fall of ``pwr_good`` that was not requested sets a fail flag asynchronously,
-and the flag's release goes through the synchronizer. The flag is ORed into the
-clamp enable, so the clamps rise at once, even for a pulse shorter than a clock
-period, before unknown values from the dying slices can reach a register in the
-top. The flag aborts the frame, passes the abort to the result merge through a
-synchronizer and holds the off state (clamps raised, clocks stopped, resets
-asserted) until the host sends ``POWER_UP``.
+A fall of ``pwr_good`` that was not requested sets a fail flag asynchronously.
+The flag is ORed into the clamp enable, so the clamps rise at once, even for a
+pulse shorter than a clock period, before unknown values from the dying slices
+can reach a register in the top. The flag aborts the frame and passes the abort
+to the result merge through a synchronizer. Its release starts only once the
+power controller has raised its own hold of the clamps, and then takes two
+edges, so the clamp enable stays high from the failure on. The controller holds
+the off state (clamps raised, clocks stopped, resets asserted) until the host
+sends ``POWER_UP``.
 
 Grid and IR drop
 ~~~~~~~~~~~~~~~~
