@@ -32,10 +32,9 @@ Clocks and resets
 
 The minimum length of ``rst_n`` and of ``hresetn`` is 40 ns, which is two
 ``hclk`` periods and four ``clk`` periods. Both act asynchronously, so every
-register that a reset clears is cleared within that time. Each reset clears
-registers of its own domain only, and the far half of each crossing clears its
-own state at an edge of its own clock once it has seen the reset through a
-synchronizer.
+register that a reset clears is cleared within that time. The far half of each
+crossing clears its own state at an edge of its own clock once it has seen the
+reset through a synchronizer.
 
 What each reset does alone:
 

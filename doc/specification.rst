@@ -481,8 +481,7 @@ Clocks, resets and modes
 
 The port resets are ``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Both are
 asserted asynchronously. ``rst_n`` is released through a two-stage synchronizer,
-and the host releases ``hresetn`` synchronously to ``hclk``. Each reset clears
-registers of its own domain only. The two halves of the command handshake tell
+and the host releases ``hresetn`` synchronously to ``hclk``. The two halves of the command handshake tell
 each other of a reset through a live flag each, which the far half reads through
 a two-stage synchronizer. The ``hclk`` half is live while it sees the ``clk``
 half ready, and after its own reset the ``clk`` half becomes ready only once it
@@ -492,7 +491,8 @@ more than the live flags, so a half sees a reset of the far half no later than
 the change of the toggle that the reset cleared. A reset of one domain alone
 therefore clears both halves of the handshake, no command is repeated or
 invented, and no register is loaded from a register that the other domain's
-reset clears. The payload and the read word have no reset. The slice reset is
+reset clears. The payload is cleared by ``rst_n`` and the read word by
+``hresetn``, the resets of the registers that load them. The slice reset is
 driven on each slice's ``rst_n`` by the power controller. The minimum lengths
 and the effect of each reset alone are given in the interface document (Clocks
 and resets). Assertion is asynchronous at every register that a reset clears,

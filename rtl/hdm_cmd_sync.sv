@@ -29,10 +29,8 @@ module hdm_cmd_sync (
   logic core_ready;
   logic ack;
 
-  // Each half is reset only by its own domain's reset, and hears of the other domain's reset
-  // through a synchronized flag (live from hclk, core_ready from clk), so that nothing which
-  // registers of the other domain load is cleared asynchronously. A half clears its toggle at
-  // an edge of its own clock while the far half is not live.
+  // each half hears of the other domain's reset only through the far half's live flag, and
+  // clears its toggle at an edge of its own clock while the far half is not live
 
   // hclk half
   hdm_sync u_ready_sync (
@@ -65,9 +63,14 @@ module hdm_cmd_sync (
     end
   end
 
-  // the payload has no reset, because the clk half loads it at any time relative to hresetn
-  always_ff @(posedge hclk) begin
-    if (launch && core_ready_seen) begin
+  // the payload is cleared by the reset of the clk registers that load it, never by hresetn,
+  // because the clk half may be loading it when hresetn falls
+  always_ff @(posedge hclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_index <= '0;
+      held_write <= 1'b0;
+      held_wdata <= '0;
+    end else if (launch && core_ready_seen) begin
       held_index <= launch_index;
       held_write <= launch_write;
       held_wdata <= launch_wdata;
@@ -123,9 +126,12 @@ module hdm_cmd_sync (
     end
   end
 
-  // the read word has no reset, because the hclk half takes it at any time relative to rst_n
-  always_ff @(posedge clk) begin
-    if (access) begin
+  // the read word is cleared by hresetn, the reset of the hclk register that loads it, never by
+  // rst_n, because the hclk half may be taking it when rst_n falls
+  always_ff @(posedge clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      done_rdata <= '0;
+    end else if (access) begin
       done_rdata <= access_rdata;
     end
   end

@@ -129,6 +129,18 @@ reason = "asserted asynchronously and released through the core reset synchroniz
 
 [[crossing]]
 scheme = "other"
+from = ["u_core_reset.rst_n"]
+to = ["u_cmd_sync.held_write", "u_cmd_sync.held_wdata", "u_cmd_sync.held_index"]
+reason = "the clk domain's reset clears the command payload together with the clk registers that load it; the payload is loaded only on a launch, which waits until the clk half is seen ready again after its reset, so no load meets the release"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_cmd_sync.done_rdata"]
+reason = "hresetn clears the read word together with ahb_rdata, the only register that loads it; the word is loaded only by an access, which waits until the hclk half is seen live again after its reset, so no load meets the release"
+
+[[crossing]]
+scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb.state", "u_ahb.ahb_readyout", "u_ahb.ahb_resp", "u_ahb.ahb_rdata", "u_ahb.launch_index", "u_ahb.launch_write", "u_ahb.settle", "u_cmd_sync.request", "u_cmd_sync.live", "u_cmd_sync.ack_last", "u_cmd_sync.u_ready_sync.meta", "u_cmd_sync.u_ready_sync.q", "u_cmd_sync.u_ack_sync.meta", "u_cmd_sync.u_ack_sync.settle", "u_cmd_sync.u_ack_sync.q"]
 reason = "the host releases hresetn synchronously to hclk (integration notes, Clocks and resets), so it is the own reset of these hclk registers, and no clk register loads one of them except through a synchronizer"
