@@ -29,7 +29,9 @@ TOP_RUNS := host_port:reset: \
 	result_merge:stream: \
 	power_ctrl:sequence:+verilator+rand+reset+1 \
 	slice_band:pipeline:+verilator+rand+reset+1 \
-	slice_pins:off:+verilator+rand+reset+1
+	slice_pins:off:+verilator+rand+reset+1 \
+	reset_race:sweep:+verilator+rand+reset+2,+verilator+seed+7 \
+	reset_race:phase:+hclk_phase=3.3,+verilator+rand+reset+1
 
 # each of these must fail: a bad input or expectation for every kind of check
 TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:early \
@@ -39,7 +41,11 @@ TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:ea
 	input_dist:late_pulse input_dist:row input_dist:tready \
 	result_merge:order result_merge:credits result_merge:no_abort result_merge:hold \
 	power_ctrl:hold power_ctrl:order power_ctrl:reset_on \
-	slice_band:latency slice_band:reset_kept slice_pins:chain
+	slice_band:latency slice_band:reset_kept slice_pins:chain \
+	reset_race:watch_rst_n reset_race:watch_hresetn reset_race:on_edge reset_race:unsampled \
+	reset_race:phantom reset_race:contents reset_race:periods reset_race:gate_width reset_race:id \
+	reset_race:error_shape reset_race:single_error reset_race:no_error reset_race:repeat \
+	reset_race:power reset_race:readback reset_race:hang
 
 run_name = $(word 1,$(subst :, ,$(1)))_$(word 2,$(subst :, ,$(1)))
 run_bench = $(word 1,$(subst :, ,$(1)))
@@ -66,6 +72,7 @@ $(TOP_BUILD)/result_merge/Vtb: $(MERGE_RTL) tests/top/tb_result_merge.sv
 $(TOP_BUILD)/power_ctrl/Vtb: $(POWER_RTL) tests/top/tb_power_ctrl.sv
 $(TOP_BUILD)/slice_band/Vtb: $(BAND_RTL) tests/top/tb_slice_band.sv
 $(TOP_BUILD)/slice_pins/Vtb: $(PINS_RTL) $(PINS_CELLS) tests/top/tb_slice_pins.sv
+$(TOP_BUILD)/reset_race/Vtb: $(PINS_RTL) $(PINS_CELLS) tests/top/tb_reset_race.sv
 
 $(TOP_BUILD)/%/Vtb:
 	@mkdir -p $(dir $@)
