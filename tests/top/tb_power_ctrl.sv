@@ -36,6 +36,7 @@ module tb_power_ctrl;
   );
 
   string fault;
+  string test;
   int errors = 0;
   int checks = 0;
 
@@ -104,6 +105,36 @@ module tb_power_ctrl;
     end
   end
 
+  // clamps from a power failure until the controller is on again after the next POWER_UP,
+  // sampled at every change of clamp, since a fall between two edges is as bad as a held one
+  bit failure_watch = 1'b0;
+  bit power_up_sent = 1'b0;
+  int clamp_drops = 0;
+  realtime first_drop;
+
+  always @(clamp) begin
+    if (failure_watch && !clamp && !(power_up_sent && slices_on && fault != "watch_up")) begin
+      if (clamp_drops == 0) begin
+        first_drop = $realtime;
+      end
+      clamp_drops++;
+    end
+  end
+
+  task automatic power_failure(input real low_ns);
+    failure_watch = 1'b1;
+    power_up_sent = 1'b0;
+    pwr_good = 1'b0;
+    #(low_ns);
+    pwr_good = 1'b1;
+  endtask
+
+  task automatic end_failure_watch(input string what);
+    check(clamp_drops == 0, $sformatf("%s: clamps fell %0d times after the power failure, first at %0t", what, clamp_drops, first_drop));
+    failure_watch = 1'b0;
+    clamp_drops = 0;
+  endtask
+
   task automatic power_up(input string what);
     longint clock_start;
     longint reset_release;
@@ -112,6 +143,7 @@ module tb_power_ctrl;
 
     // the board may switch the rail while the slices are off, and raises it after the command
     pwr_good = 1'b0;
+    power_up_sent = 1'b1;
     command(1'b1, 1'b0);
     check(!last_refused, {what, ": POWER_UP accepted while off"});
     cycles(20);
@@ -196,21 +228,7 @@ module tb_power_ctrl;
     cycles(2);
   endtask
 
-  initial begin
-    if (!$value$plusargs("fault=%s", fault)) begin
-      fault = "";
-    end
-
-    // from whatever state the registers start in
-    #2;
-    rst_n = 1'b0;
-    #1;
-    check(is_off(), "off at once when rst_n first falls");
-    cycles(4);
-    #3;
-    rst_n = 1'b1;
-    cycles(2);
-
+  task automatic run_sequence();
     // off: nothing moves without POWER_UP, whatever pwr_good does
     for (int i = 0; i < 50; i++) begin
       pwr_good = $urandom_range(1);
@@ -246,16 +264,19 @@ module tb_power_ctrl;
     power_up("power-up before a pwr_good pulse");
     @(posedge clk);
     #2;
-    pwr_good = 1'b0;
-    #1;
-    check(clamp, "clamps rise at once when pwr_good falls");
-    #1;
-    pwr_good = 1'b1;
+    fork
+      power_failure(2);
+      begin
+        #1;
+        check(clamp, "clamps rise at once when pwr_good falls");
+      end
+    join
     cycles(10);
     check(is_off() && aborts == 1, "off after a short fall of pwr_good, with one abort");
     cycles(100);
     check(is_off(), "off held after a power failure until POWER_UP");
     power_up("power-up after a power failure");
+    end_failure_watch("2 ns pulse while on");
     power_down("power-down after a power failure");
 
     // a fall of pwr_good during the slice reset hold
@@ -263,11 +284,70 @@ module tb_power_ctrl;
     pwr_good = 1'b1;
     cycles(8);
     check(clock_enable && !slice_reset_n, "slice resets held at the start of a power-up");
+    failure_watch = 1'b1;
+    power_up_sent = 1'b0;
     pwr_good = 1'b0;
     cycles(10);
     check(is_off() && aborts == 2, "off after pwr_good falls during a power-up, with one abort");
 
     reset_stopped("rst_n while off");
+    end_failure_watch("fall during the reset hold");
+  endtask
+
+  // a pulse shorter than a clock period in each cycle of the reset hold and the release, and
+  // early in ON, each followed by a power-up that must find the clamps held throughout
+  task automatic run_armed();
+    int aborts_before;
+    for (int at = 0; at < 23; at++) begin
+      string where;
+      real offset;
+      where = at < 16 ? $sformatf("reset hold cycle %0d", at) :
+              at < 20 ? $sformatf("release cycle %0d", at - 16) : $sformatf("on cycle %0d", at - 20);
+      offset = 1.0 + (at % 4) * 1.5;
+      pwr_good = 1'b1;
+      power_up_sent = 1'b1;
+      command(1'b1, 1'b0);
+      while (!clock_enable) begin
+        @(posedge clk);
+        #0.1;
+      end
+      repeat (at) @(posedge clk);
+      aborts_before = aborts;
+      #(offset);
+      power_failure(1.5);
+      cycles(30);
+      check(is_off() && aborts == aborts_before + 1, $sformatf("1.5 ns pulse in %s: off, with one abort", where));
+      cycles(50);
+      check(is_off(), $sformatf("1.5 ns pulse in %s: off held until POWER_UP", where));
+      power_up($sformatf("power-up after a pulse in %s", where));
+      end_failure_watch($sformatf("1.5 ns pulse in %s", where));
+      power_down($sformatf("power-down after a pulse in %s", where));
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("fault=%s", fault)) begin
+      fault = "";
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "sequence";
+    end
+
+    // from whatever state the registers start in
+    #2;
+    rst_n = 1'b0;
+    #1;
+    check(is_off(), "off at once when rst_n first falls");
+    cycles(4);
+    #3;
+    rst_n = 1'b1;
+    cycles(2);
+
+    if (test == "armed") begin
+      run_armed();
+    end else begin
+      run_sequence();
+    end
     check(held_errors == 0, $sformatf("off state kept its holds (%0d cycles broke them)", held_errors));
     check(release_errors == 0, $sformatf("holds and clamps released only to running, released slices (%0d cycles broke it)", release_errors));
 

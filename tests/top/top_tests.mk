@@ -28,6 +28,7 @@ TOP_RUNS := host_port:reset: \
 	input_dist:long:+latency=300,+malformed=long \
 	result_merge:stream: \
 	power_ctrl:sequence:+verilator+rand+reset+1 \
+	power_ctrl:armed:+test=armed,+verilator+rand+reset+1 \
 	slice_band:pipeline:+verilator+rand+reset+1 \
 	slice_pins:off:+verilator+rand+reset+1
 
@@ -38,7 +39,7 @@ TOP_FAULTS := host_port:id host_port:unmapped host_port:reset_value host_port:ea
 	input_dist:early_align input_dist:periods input_dist:no_overflow input_dist:orphan_strobe \
 	input_dist:late_pulse input_dist:row input_dist:tready \
 	result_merge:order result_merge:credits result_merge:no_abort result_merge:hold \
-	power_ctrl:hold power_ctrl:order power_ctrl:reset_on \
+	power_ctrl:hold power_ctrl:order power_ctrl:reset_on power_ctrl:watch_up \
 	slice_band:latency slice_band:reset_kept slice_pins:chain
 
 run_name = $(word 1,$(subst :, ,$(1)))_$(word 2,$(subst :, ,$(1)))
