@@ -54,6 +54,7 @@ module hdm_slice_tb #(
 
   always #5 clk = !clk;
 
+  string fault;
   int passed = 0;
   int failed = 0;
   longint cycle = 0;
@@ -537,11 +538,40 @@ module hdm_slice_tb #(
     check(bist_done && bist_fail == 4'b0100, "bist finds a stuck bit in bank 2");
   endtask
 
+  // the top clears the frame after every abort, and bist_done and bist_fail must outlive the clear
+  task automatic test_bist_clear();
+    credit_percent = 100;
+    command("bist");
+    wait_ready();
+    check(bist_done && bist_fail == 4'b0000, "bist_clear bist passes on a good memory");
+    for (int round = 0; round < 2; round++) begin
+      for (int row = 0; row < 5; row++) begin
+        random_spectrum(65535);
+        send_spectrum(row, BINS, BINS);
+      end
+      if (fault == "reset")
+        do_reset();
+      else
+        command("clear");
+      wait_ready();
+      check(bist_done && bist_fail == 4'b0000, $sformatf("bist_clear result kept across clear %0d", round + 1));
+    end
+    model_clear();
+    for (int row = 0; row < ROWS; row++) begin
+      random_spectrum(65535);
+      send_spectrum(row, BINS, BINS);
+    end
+    run_frame("bist_clear frame", 1'b0);
+    check(bist_done && bist_fail == 4'b0000, "bist_clear result kept across a frame");
+  endtask
+
   initial begin
     string test;
     int seed;
     if (!$value$plusargs("test=%s", test))
       test = "frame";
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     build_tables();
@@ -553,6 +583,7 @@ module hdm_slice_tb #(
       "address": test_address();
       "saturate": test_saturate();
       "bist": test_bist();
+      "bist_clear": test_bist_clear();
       default: test_frame();
     endcase
     $display("%0d passed, %0d failed", passed, failed);
