@@ -48,8 +48,9 @@ model-check:
 decap-cells:
 	python3 flow/common/decap_cells.py flow/common/decap_cells.tcl
 
-# unit runs of the slice and of the top's units, and the sign-off's survivors planted as mutants
-unit: model-check check-liberty-negative slice-tests top-tests mutant-tests
+# unit runs of the slice and of the top's units, the fault runs that their checks must fail, and the
+# sign-off's survivors planted as mutants
+unit: model-check check-liberty-negative slice-tests slice-faults top-tests top-faults mutant-tests
 	$(MAKE) -f tb/bench.mk bist-fault
 
 # sign-off groups that need only the sources, each level in its own folder

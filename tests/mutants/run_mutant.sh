@@ -19,7 +19,7 @@ verdict() {
 # the patch goes into a copy, never into the sources
 rm -rf "$work"
 mkdir -p "$work"
-cp -r rtl tb tests "$work"/
+cp -r designs rtl tb tests "$work"/
 
 if [ "${name#clean-}" = "$name" ]; then
   [ -f "tests/mutants/$name.patch" ] || verdict "NOT RUN" "$label: tests/mutants/$name.patch is missing"

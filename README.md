@@ -264,7 +264,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's self-test, the unit runs of the slice and of the top's host
 port, input distribution, merge, power controller and slice band, a run of the top with
-stand-ins for the slices, the planted mutants, the BIST fault bench, and the sign-off
+stand-ins for the slices, runs of the whole top that check result framing around a short
+power failure, `BIST_RESULT` across aborts and `STATUS` through an acquisition, the fault
+runs that every check of these benches must fail (`make top-faults`, `make slice-faults`),
+the planted mutants, the BIST fault bench, and the sign-off
 command's lock, design, bench and mutant checks at both levels. It then takes the slice
 through global placement with its equivalence proof and floorplan check, places the top on
 the slice's views with its own floorplan check, and runs the early constraint check at both
