@@ -51,7 +51,7 @@ module hdm_power_ctrl (
   hdm_fail_flag u_fail_flag (
     .clk(clk),
     .set_n(fail_set_n),
-    .held(clamp_held),
+    .held(clamp_held & ~armed_state),
     .flag_n(fail_n)
   );
 
@@ -62,8 +62,9 @@ module hdm_power_ctrl (
     .q(failed)
   );
 
-  // the flag raises the clamps without waiting for a clock edge, and is released only after
-  // clamp_held is set, so the enable never falls between a failure and the controller's hold
+  // the flag raises the clamps without waiting for a clock edge, and is released only once the
+  // controller has left its armed states with clamp_held set, so the enable never falls between
+  // a failure and the controller's hold, even where RELEASE would go on to ON meanwhile
   assign clamp = clamp_held | ~fail_n;
 
   assign armed_state = (state == RESET) | (state == RELEASE) | (state == ON);

@@ -393,8 +393,11 @@ module tb_top_frames;
     fork
       reg_read(ADDR_STATUS, data);
       begin
-        // the read launches at this hclk edge and is sampled at the fourth clk edge after it
+        // the read launches at this hclk edge and, through the request's three stages, is
+        // sampled at the fifth clk edge after it
         @(dut.u_cmd_sync.request);
+        @(posedge clk);
+        #0.1;
         if (fault == "strobe_late") begin
           @(posedge clk);
           #0.1;
