@@ -9,16 +9,22 @@ MUTANTS_CAUGHT := \
 	top_band_sat_no_reset:top:slice_band_pipeline \
 	top_scan_release_high:top:slice_pins_off \
 	top_bist_men_leave:fault:bist \
-	top_power_enable_no_reset:top:power_ctrl_sequence
+	top_power_enable_no_reset:top:power_ctrl_sequence \
+	top_fail_flag_no_hold:top:power_ctrl_sequence,power_ctrl_armed
 
 # mutants that no port shows, each with its reason; each is run, must pass its
 # bench and is reported as a listed survivor
 MUTANTS_LISTED := \
-	slice_readout_data_between_beats:slice:address_2,frame_2,saturate_2,bist_2
+	slice_readout_data_between_beats:slice:address_2,frame_2,saturate_2,bist_2 \
+	top_ack_sync_inverted:top:host_port_reset,reset_race_sweep
 
 reason_slice_readout_data_between_beats := res_data is defined only in a beat. The \
 	mutant loads it in every cycle, which leaves every beat as it was and changes res_data \
 	only while res_valid is low, where the band copies it and the merge does not read it.
+reason_top_ack_sync_inverted := the hclk half detects an acknowledge as a change between \
+	two cycles, which an inverted reading leaves as it is. Only in the first cycle after \
+	hresetn does the delay register's reset value differ from the inverted reading, and \
+	done is masked there, because core_ready_seen is low for two cycles after hresetn.
 
 mutant_field = $(word $(2),$(subst :, ,$(1)))
 
