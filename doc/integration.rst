@@ -179,8 +179,11 @@ Scan and test
 ``test_mode``, ``scan_en``, ``scan_in[20:0]`` and ``scan_out[20:0]`` are on the
 south edge, and the interface document gives the order of the chains. Scan test
 needs both rails on. ``test_mode`` gives the tester control of the asynchronous
-resets and releases the clamps. Memory BIST needs no test pin, because it is
-started and read over AHB-Lite. The chains of the final netlist have these
+resets and releases the clamps. Scan leaves every register in any state and
+only the resets restore them, so functional operation after scan test starts
+with ``scan_en`` and then ``test_mode`` falling while ``rst_n`` and ``hresetn``
+are asserted (interface document, Ports). Memory BIST needs no test pin,
+because it is started and read over AHB-Lite. The chains of the final netlist have these
 lengths, in scan cells:
 
 .. list-table::

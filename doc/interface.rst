@@ -171,7 +171,7 @@ Test (south edge):
      - Description
    * - ``test_mode``
      - in
-     - Held low in functional operation. High in scan test: the tester controls every asynchronous reset, slice resets included, and every isolation clamp is released.
+     - Held low in functional operation. High in scan test: the tester controls every asynchronous reset, slice resets included, and every isolation clamp is released. Scan leaves every register in any state, and only the resets restore them, so functional operation after scan test starts with ``scan_en`` and then ``test_mode`` falling while ``rst_n`` and ``hresetn`` are asserted.
    * - ``scan_en``
      - in
      - Scan shift enable, held low in functional operation.
@@ -210,8 +210,9 @@ in that order, and then sets ``STATUS.OFF_SAFE``. Otherwise it is refused.
 A fall of ``pwr_good`` while the slices are on, or after ``pwr_good`` has been
 seen during a power-up, is a power failure. It raises the clamps at once,
 without waiting for a clock edge, even for a pulse shorter than a clock period.
-The acquisition in progress is aborted, the gate stops, an open result packet is
-closed as described under Results, the slices are stopped and reset, and the
+The acquisition in progress is aborted, the gate stops, with ``gate_pulse`` low
+from the fourth ``clk`` edge after the fall at the latest, an open result packet
+is closed as described under Results, the slices are stopped and reset, and the
 power state becomes off. ``ERROR.POWER_FAIL`` is set and the off state is held
 until the next ``POWER_UP`` command.
 
@@ -226,10 +227,18 @@ latency from a strobe (the cycle in which ``gate_strobe`` is first high) to the
 first accepted beat of its spectrum may be 0 to 448 cycles, and spectra follow
 the order of their strobes.
 
-After ``rst_n`` the input is not aligned. It becomes aligned once no strobe has
-been seen for 512 consecutive cycles while no spectrum is in progress; the FIFO
-is then empty. While the input is not aligned, records are not pushed and
-spectra are accepted and discarded.
+After ``rst_n`` the input is not aligned. It becomes aligned at the first
+``clk`` edge that comes at least 513 edges after the edge that first sampled the
+last strobe high and whose previous edge had no spectrum in progress. A spectrum
+is in progress at an edge if its first beat was accepted at an earlier edge and
+the next ``s_axis_tlast`` is accepted at that edge or later, so the discarded
+beats that follow a long spectrum's 64th beat count as in progress. Beats accepted
+from that edge on, and strobes first sampled after it, are aligned: with no
+spectrum in progress, a first beat accepted 513 edges after the last strobe's
+sampling edge is aligned, and one accepted 512 edges after it is discarded. The
+FIFO is then empty. While the input is not aligned, records are not pushed and
+spectra are accepted and discarded, and a spectrum that ends short or long
+sets no ``ERROR.FRAMING``.
 
 A spectrum is 64 beats with ``s_axis_tlast`` on the last. A spectrum ends at
 ``s_axis_tlast`` or after its 64th beat, whichever comes first; if the 64th beat
@@ -243,7 +252,9 @@ in progress is aborted, when any of these occurs:
 
 A malformed spectrum's beats up to the point where the error is seen have
 reached the slices. Its frame is discarded and cleared, and no result packet is
-sent for it. Alignment is regained as after ``rst_n``.
+sent for it. Alignment is regained by the same rule; where a beat loses
+alignment, the edge after the one that accepted it counts as the sampling edge
+of the last strobe.
 
 Acquisition
 ~~~~~~~~~~~
@@ -271,15 +282,18 @@ new strobe, if its chip is 1, follows without a gap. Outside acquisitions
 
 Each kept spectrum adds its bins into row ``d`` of the frame:
 ``F[d][k] = min(F[d][k] + bin_k, 2**24)``, unsigned, so an accumulator never
-exceeds 2**24. A saturation sets ``ERROR.SATURATED``.
+exceeds 2**24. A sum above 2**24 is a saturation and sets ``ERROR.SATURATED``;
+a sum of exactly 2**24 is not.
 
 Once the last beat of the last kept spectrum has been accepted, the frame is
 transformed and streamed out. ``STATUS.TRANSFORM`` is then high until the last
 result beat has been accepted, ``FRAMES`` counts up, and ``STATUS.READY``
 returns.
 
-An ``ABORT`` command during priming or accumulation stops the gate, discards
-and clears the frame and returns to ready; it is refused at other times.
+An ``ABORT`` command during priming or accumulation stops the gate at once,
+ending a pulse in progress, discards and clears the frame and returns to ready;
+it is refused at other times. An error abort (Input alignment) stops the gate in
+the same way.
 
 Results
 ~~~~~~~
@@ -300,12 +314,14 @@ exactly. The host divides by ``-64 * M``.
 A frame is one packet of 127 x 64 = 8,128 beats: rows d = 0 to 126 in order,
 beats j = 0 to 63 in each row, ``m_axis_tlast`` on beat 8,127.
 
-If a power failure occurs while a packet is open (at least one beat accepted
-and its last beat not), the beat on offer, if any, stays valid and unchanged
-until accepted. If that beat did not carry ``m_axis_tlast``, one abort beat
-follows, with every data bit 1 and ``m_axis_tlast`` high. A complete frame is
-always 8,128 beats, so a shorter packet is an aborted one. The result path is
-then empty.
+In a power failure, beats may still be offered and accepted as usual at the
+first three ``clk`` edges after the fall of ``pwr_good``. The beat on offer after
+the third edge, if any, stays valid and unchanged until accepted, and no data
+beat follows it. If a packet is then open (its first beat offered and its last
+beat not accepted), one abort beat follows, with every data bit 1 and
+``m_axis_tlast`` high, unless the beat on offer carries ``m_axis_tlast``. A
+complete frame is always 8,128 beats, so a shorter packet is an aborted one. The
+result path is then empty.
 
 From the last accepted input beat of a frame to its last result beat, with
 ``m_axis_tready`` held high, takes at most 25,000 cycles with two butterfly lanes
@@ -319,7 +335,8 @@ A ``BIST`` command is accepted only when ``STATUS.READY`` is 1 and no
 acquisition is running, else refused. It runs a March test on all 16 SRAMs
 (four per slice), then clears the frame memory. ``STATUS.BIST`` is high
 meanwhile. ``BIST_RESULT`` then holds one fail bit per SRAM, ``DONE`` and
-``PASS``.
+``PASS`` until the next ``BIST`` command is accepted. It reads 0 after ``rst_n``
+and once the slices go off (``POWER_DOWN`` or a power failure).
 
 Commands that meet
 ~~~~~~~~~~~~~~~~~~
@@ -329,13 +346,13 @@ Commands that meet
 
    * - Situation
      - Outcome
-   * - ``COMMAND`` written with more than one bit set
+   * - ``COMMAND`` written with more than one of bits [4:0] set
      - Refused as a whole, ``ERROR.REFUSED`` set.
    * - ``START``, ``BIST`` or ``POWER_DOWN`` while not ready (slices off, clearing, acquiring, transforming, reading out, running BIST, results or credits outstanding)
      - Refused, ``ERROR.REFUSED`` set, nothing changes.
    * - ``START`` while ``SYNC`` is 0 or ``PERIODS`` is 0
      - Refused, ``ERROR.REFUSED`` set.
-   * - ``POWER_UP`` while the slices are on or powering up
+   * - ``POWER_UP`` while the slices are on, powering up or powering down
      - Refused, ``ERROR.REFUSED`` set.
    * - ``ABORT`` outside priming and accumulation
      - Refused, ``ERROR.REFUSED`` set.
@@ -345,6 +362,8 @@ Commands that meet
      - See Acquisition.
    * - Power failure during a transform or readout
      - Frame lost, packet closed as under Results, ``ERROR.POWER_FAIL``.
+   * - Fall of ``pwr_good`` after ``POWER_DOWN`` has been accepted
+     - No power failure; the power-down completes.
    * - Any access while the ``clk`` domain is in reset
      - ERROR response, no effect.
 
@@ -354,7 +373,10 @@ Registers
 Word registers at byte offsets in the 4 KiB window. An access to an unmapped
 offset, an unaligned address or a size other than a word gets an ERROR response
 and has no effect. Writes to read-only registers are ignored with OKAY.
-Reserved bits read 0.
+Reserved bits read 0. Every register is in the ``clk`` domain: ``rst_n`` resets
+them all and ``hresetn`` alone resets none, ``ERROR``, ``PERIODS`` and
+``GATE_WIDTH`` included. A read returns the whole register as it was in one
+``clk`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +400,7 @@ Reserved bits read 0.
      - ``COMMAND``
      - WO, reads 0
      - 0
-     - [0] ``START``, [1] ``ABORT``, [2] ``BIST``, [3] ``POWER_UP``, [4] ``POWER_DOWN``. Writing 1 issues the command.
+     - [0] ``START``, [1] ``ABORT``, [2] ``BIST``, [3] ``POWER_UP``, [4] ``POWER_DOWN``. Writing 1 to a bit sends its command. Bits [31:5] are ignored, so a write with none of bits [4:0] set does nothing.
    * - 0x00C
      - ``PERIODS``
      - RW
@@ -393,12 +415,12 @@ Reserved bits read 0.
      - ``STATUS``
      - RO
      - 0x2
-     - [0] ``SLICES_ON``, [1] ``OFF_SAFE``, [2] ``SYNC``, [3] ``PRIMING``, [4] ``ACQUIRING`` (kept periods), [5] ``TRANSFORM`` (transform and readout), [6] ``BIST``, [7] ``READY``.
+     - [0] ``SLICES_ON``, [1] ``OFF_SAFE``, [2] ``SYNC``, [3] ``PRIMING`` (from ``START`` until strobe 126 has been sampled), [4] ``ACQUIRING`` (from then until ``TRANSFORM`` rises), [5] ``TRANSFORM`` (transform and readout), [6] ``BIST``, [7] ``READY``.
    * - 0x018
      - ``ERROR``
      - RW1C
      - 0
-     - [0] ``FRAMING``, [1] ``SYNC_LOST``, [2] ``REFUSED``, [3] ``POWER_FAIL``, [4] ``SATURATED``.
+     - [0] ``FRAMING``, [1] ``SYNC_LOST``, [2] ``REFUSED``, [3] ``POWER_FAIL``, [4] ``SATURATED``. An event that meets a write of 1 to its bit leaves the bit set.
    * - 0x01C
      - ``BIST_RESULT``
      - RO
@@ -408,7 +430,7 @@ Reserved bits read 0.
      - ``FRAMES``
      - RO
      - 0
-     - [15:0] frames completed since ``rst_n``.
+     - [15:0] frames completed since ``rst_n``. A frame whose last beat is accepted after the fall of ``pwr_good`` in a power failure may or may not be counted.
 
 ``READY`` is ``SLICES_ON`` with every slice cleared and idle, no acquisition,
 transform, readout or BIST running, the result FIFO empty and every credit

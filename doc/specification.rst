@@ -206,8 +206,11 @@ signal pins are on the south edge.
      - out
      - ``bist_done`` is high from the end of a BIST run until the next ``ctl_bist`` or reset; ``bist_fail[b]`` is the result of bank b.
 
-Commands are issued only when ``sts_ready`` is high. A command that arrives
-while ``sts_ready`` is low is ignored. Local bins after the 64th of a spectrum are ignored, and an
+A command is sent only when ``sts_ready`` is high and has fallen in answer to
+the previous command, since ``sts_ready`` falls only in the second cycle after
+a command. ``in_valid`` is low from the cycle of ``ctl_transform`` until
+``sts_ready`` is high again. A slice takes a command when ``sts_ready`` is high
+in the cycle after it, and ignores it otherwise. Local bins after the 64th of a spectrum are ignored, and an
 unpaired bin left when ``in_first`` restarts pairing is dropped. The slice holds
 ``RESULT_CREDITS`` (16) credits after reset.
 
@@ -247,14 +250,14 @@ latency is fixed and independent of the stream. The rise and width of
 Register block
 ~~~~~~~~~~~~~~
 
-The AHB-Lite slave decodes the 4 KiB window and holds the registers that live
-on ``hclk``. A command crosses to ``clk`` as a toggle with its payload held
+The AHB-Lite slave decodes the 4 KiB window, and every register it maps is in
+the ``clk`` domain. A command crosses to ``clk`` as a toggle with its payload held
 stable, and the ``clk`` side acknowledges with a toggle of its own. ``PERIODS``
 and ``GATE_WIDTH`` are copied into ``clk`` registers through the same handshake,
-and ``START`` copies them again into working registers. Status returns through
-two-stage synchronizers where a field is a single level, and through the
-handshake where it is a word. An access to a ``clk``-domain register waits in
-wait states for the acknowledge.
+and ``START`` copies them again into working registers. Every mapped access,
+reads of ``STATUS`` and ``ERROR`` included, crosses through the handshake, and a
+read's answer carries the whole word as it was in one ``clk`` cycle. An access
+waits in wait states for the acknowledge.
 
 Result merge
 ~~~~~~~~~~~~
@@ -505,10 +508,10 @@ length.
      - ``hclk``
      - ``clk``
      - Copied through the command handshake.
-   * - Status and error flags
+   * - Read data of every register, ``STATUS`` and ``ERROR`` included
      - ``clk``
      - ``hclk``
-     - Two-stage synchronizers for single levels, the handshake for words.
+     - The handshake's acknowledge, with the whole word from one ``clk`` cycle.
    * - ``pwr_good``
      - pin
      - ``clk``
