@@ -393,3 +393,28 @@ proc noise_apply_fixes {path} {
     close $file
     puts "noise: $upsized drivers upsized, $buffers buffers, $repeaters repeaters, $spaced nets spaced or moved"
 }
+
+# Drivers whose edge on a path short of the margin is slower than the slew
+# given, with the crosstalk term on: a size-1 gate on a long coupled wire,
+# which the setup repair only resizes because it prices the wires of new
+# buffers too high. Each such net gets a strong buffer beside its driver.
+proc crosstalk_buffer_slow_drivers {margin slew master} {
+    set nets {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 50 -slack_max $margin] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew} {
+                continue
+            }
+            set net [get_full_name [get_nets -of_objects $pin]]
+            if {[lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+                puts "crosstalk buffer: $net after [get_full_name $pin], slew [format %.3f [get_property $pin slew_max]]"
+            }
+        }
+    }
+    foreach net $nets {
+        noise_buffer $net $master
+    }
+    return [llength $nets]
+}

@@ -90,6 +90,9 @@ slice_config += DECAP_KEEP_SITES=2
 slice_config += ECO_SLEW_MARGIN=20
 slice_config += ECO_CROSSTALK_MARGIN=0.15
 slice_config += ECO_CROSSTALK_HOLD_MARGIN=0.03
+slice_config += ECO_CROSSTALK_AREA_PER_PERIOD=20
+slice_config += ECO_CROSSTALK_BUFFER_SLEW=0.5
+slice_config += ECO_CROSSTALK_BUFFER=sg13g2_buf_4
 slice_config += NOISE_REPEATER=sg13g2_buf_8
 slice_config += NOISE_CLOCK_REPEATER=sg13g2_buf_4
 slice_config += ECO_CAP_MARGIN=20

@@ -15,13 +15,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # with crosstalk.
 set_input_delay {*}$clk_outside -min -0.1 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready gate_strobe}]
 
-# The hand-off constraints give the port budgets as literal delays, and
-# flat timing with them loses the credit of the clock path that an output's
-# register shares with the mean arrival (0.08 ns at the fast corner). The
-# m_axis_tdata outputs, which met hold by 0.027 ns in that reading in release
-# 1.4, read -0.007 ns with the trees of release 1.5, so the layout keeps
-# 0.1 ns more hold on the clk outputs.
-set_output_delay {*}$clk_outside -min -0.1 [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast gate_pulse}]
+# Flat timing takes a slice register as the outputs' reference, which shares
+# less of the clock path with the output registers than the band's own
+# reference does, and the hand-off constraints give the budgets as literal
+# delays that lose that credit altogether. With the trees of release 1.5 the
+# flat reading of the m_axis_tdata outputs lies 0.11 ns below the top's at the
+# fast corner, and their wires lose another 0.09 ns to crosstalk, so the layout
+# keeps 0.2 ns more hold on the clk outputs.
+set_output_delay {*}$clk_outside -min -0.2 [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast gate_pulse}]
 
 # The scan inputs keep their hold in the layout too, against the shift
 # budget with the same allowance, because the flat reading puts the mean
