@@ -44,6 +44,27 @@ repair_timing -hold -hold_margin $hold_margin
 set ::env(ECO_CROSSTALK_MARGIN) $::env(TOP_ECO_CROSSTALK_MARGIN)
 set ::env(ECO_CROSSTALK_HOLD_MARGIN) $::env(TOP_ECO_CROSSTALK_HOLD_MARGIN)
 source $::env(ECO_CROSSTALK_TCL)
+
+# The repairs leave most outputs behind a chain of size-1 hold buffers, and
+# the block's timing model of such a port lies up to 40 ps from its flat
+# timing (make check-views). Every output whose driver is weaker than a
+# fourth-size buffer gets one of its own at the pin.
+set port_drivers 0
+foreach port [all_outputs] {
+    set driver ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver [get_property [get_cells -of_objects $pin] ref_name]
+        }
+    }
+    if {[regexp {^sg13g2_(buf_(4|8|16)|tie)} $driver]} {
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin [get_full_name $port]]] \
+        -buffer_name port_driver -net_name port_net
+    incr port_drivers
+}
+puts "port drivers added: $port_drivers"
 detailed_placement
 global_connect
 global_route -end_incremental
