@@ -55,7 +55,7 @@ Findings
    * - R7
      - An unrequested fall of ``pwr_good`` could not raise the clamps at once. Through the synchronizer the clamps rose two or three edges late, unknown values from the dying slices reached the merge's FIFO pointers, and ``m_axis_tvalid`` stayed unknown until ``rst_n``. A 5 ns low pulse was never sampled. A one-cycle catch aborted the frame but never reset the slices.
      - high
-     - ``pwr_good`` sets a fail flag asynchronously, which is ORed into the clamp enable. Its release starts only once the power controller holds the clamps itself and then passes two stages, so the enable never falls in between. The flag aborts the frame and reaches the merge (S2 below), and the controller holds the off state until ``POWER_UP``.
+     - ``pwr_good`` sets a fail flag asynchronously, which is ORed into the clamp enable. Its release passes five stages, so it comes after the power controller holds the clamps itself, and the enable never falls in between. The flag aborts the frame and reaches the merge (S2 below), and the controller holds the off state until ``POWER_UP``.
      - Run ``power`` with falls in each phase and 2 ns pulses at several offsets, and the power-cycle run on the final netlist.
    * - R8
      - BIST against functional traffic broke the macro's ``A_BIST_EN`` rule. Started during a transform pass, with every bank busy in every cycle, it put accesses in the cycles around the edges of ``A_BIST_EN``. The March test then overwrote the frame, and the next frame started on the March pattern.

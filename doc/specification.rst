@@ -588,11 +588,11 @@ A fall of ``pwr_good`` that was not requested sets a fail flag asynchronously.
 The flag is ORed into the clamp enable, so the clamps rise at once, even for a
 pulse shorter than a clock period, before unknown values from the dying slices
 can reach a register in the top. The flag aborts the frame and passes the abort
-to the result merge through a synchronizer. Its release starts only once the
-power controller has raised its own hold of the clamps, and then takes two
-edges, so the clamp enable stays high from the failure on. The controller holds
-the off state (clamps raised, clocks stopped, resets asserted) until the host
-sends ``POWER_UP``.
+to the result merge through a synchronizer. The flag is released through five
+stages, so its release comes at least one edge after the power controller has
+raised its own hold of the clamps on the synchronized flag, and the clamp enable
+stays high from the failure on. The controller holds the off state (clamps
+raised, clocks stopped, resets asserted) until the host sends ``POWER_UP``.
 
 Grid and IR drop
 ~~~~~~~~~~~~~~~~

@@ -51,7 +51,6 @@ module hdm_power_ctrl (
   hdm_fail_flag u_fail_flag (
     .clk(clk),
     .set_n(fail_set_n),
-    .held(clamp_held & ~armed_state),
     .flag_n(fail_n)
   );
 
@@ -62,9 +61,9 @@ module hdm_power_ctrl (
     .q(failed)
   );
 
-  // the flag raises the clamps without waiting for a clock edge, and is released only once the
-  // controller has left its armed states with clamp_held set, so the enable never falls between
-  // a failure and the controller's hold, even where RELEASE would go on to ON meanwhile
+  // the flag raises the clamps without waiting for a clock edge, and its release comes after
+  // the abort has set clamp_held, so the enable never falls between a failure and the
+  // controller's hold, even where RELEASE goes on to ON meanwhile
   assign clamp = clamp_held | ~fail_n;
 
   assign armed_state = (state == RESET) | (state == RELEASE) | (state == ON);

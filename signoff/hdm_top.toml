@@ -95,8 +95,8 @@ reason = "the board's rail monitor, sampled by a two-stage synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["pwr_good"]
-to = ["u_power.u_fail_flag.meta", "u_power.u_fail_flag.flag_n"]
-reason = "an unrequested fall sets the fail flag at once, and its release passes the flag's own synchronizer"
+to = ["u_power.u_fail_flag.meta", "u_power.u_fail_flag.delay", "u_power.u_fail_flag.flag_n"]
+reason = "an unrequested fall sets the fail flag at once, and its release passes the flag's own five stages"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,7 +124,7 @@ reason = "read word held stable by the clk side until the host side takes it on 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.rst_n", "u_power.u_fail_flag.meta", "u_power.u_fail_flag.flag_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_n", "u_power.u_fail_flag.meta", "u_power.u_fail_flag.delay", "u_power.u_fail_flag.flag_n"]
 reason = "asserted asynchronously and released through the core reset synchronizer, or through the fail flag's own stages where it sets that flag"
 
 [[crossing]]
