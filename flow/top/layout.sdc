@@ -34,3 +34,10 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set_input_delay {*}$clk_outside -min -0.1 $clk_scan_in
 set_input_delay {*}$hclk_outside -min -0.1 [get_ports {scan_in[20]}]
+
+# The slices' timing models carry no crosstalk, and the wires from a slice's
+# input pins to its first registers lose up to 0.12 ns of hold to it, which
+# flat timing with crosstalk counts against the band's registers. The layout
+# times hold at the slices' clock pins with 0.2 ns of uncertainty, 0.15 ns more
+# than sign-off's, so that the band pads those paths.
+set_clock_uncertainty -hold 0.2 [get_pins u_slice*/clk]
