@@ -13,11 +13,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # ports, half the period each side, against the mean clock arrival
-# clk reaches the registers 1.812 ns early and 2.033 ns late, which the port delays below include
-set_input_delay -clock clk -max 6.833 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk -min 1.812 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk -max 2.988 [all_outputs]
-set_output_delay -clock clk -min -2.033 [all_outputs]
+# clk reaches the registers 1.939 ns early and 2.171 ns late, which the port delays below include
+set_input_delay -clock clk -max 6.971 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
+set_input_delay -clock clk -min 1.939 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
+set_output_delay -clock clk -max 2.861 [all_outputs]
+set_output_delay -clock clk -min -2.171 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

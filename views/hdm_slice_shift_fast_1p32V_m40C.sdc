@@ -13,11 +13,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # ports, 10 ns each side at the tester's 25 MHz
-# clk reaches the registers 1.170 ns early and 1.318 ns late, which the port delays below include
-set_input_delay -clock clk -max 11.318 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk -min 1.170 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk -max 8.830 [all_outputs]
-set_output_delay -clock clk -min -1.318 [all_outputs]
+# clk reaches the registers 1.252 ns early and 1.402 ns late, which the port delays below include
+set_input_delay -clock clk -max 11.402 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
+set_input_delay -clock clk -min 1.252 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
+set_output_delay -clock clk -max 8.748 [all_outputs]
+set_output_delay -clock clk -min -1.402 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

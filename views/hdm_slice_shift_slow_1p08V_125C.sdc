@@ -13,11 +13,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # ports, 10 ns each side at the tester's 25 MHz
-# clk reaches the registers 2.982 ns early and 3.327 ns late, which the port delays below include
-set_input_delay -clock clk -max 13.327 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk -min 2.982 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk -max 7.018 [all_outputs]
-set_output_delay -clock clk -min -3.327 [all_outputs]
+# clk reaches the registers 3.195 ns early and 3.568 ns late, which the port delays below include
+set_input_delay -clock clk -max 13.568 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
+set_input_delay -clock clk -min 3.195 [get_ports {ctl_bist ctl_clear ctl_transform in_bin[*] in_first in_row[*] in_valid res_credit rst_n scan_en scan_in[*] test_mode}]
+set_output_delay -clock clk -max 6.805 [all_outputs]
+set_output_delay -clock clk -min -3.568 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -15,42 +15,42 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-# clk reaches the registers 2.046 ns early and 2.294 ns late, which the port delays below include
-# hclk reaches the registers 1.115 ns early and 1.246 ns late, which the port delays below include
+# clk reaches the registers 2.138 ns early and 2.395 ns late, which the port delays below include
+# hclk reaches the registers 1.101 ns early and 1.231 ns late, which the port delays below include
 
 # spectra, west
-set_input_delay -clock clk -max 12.294 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -min 2.046 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_output_delay -clock clk -max 7.954 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -2.294 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 12.395 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -min 2.138 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay -clock clk -max 7.862 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -2.395 [get_ports s_axis_tready]
 
 # results, east
-set_input_delay -clock clk -max 12.294 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 2.046 [get_ports m_axis_tready]
-set_output_delay -clock clk -max 7.954 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -2.294 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock clk -max 12.395 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 2.138 [get_ports m_axis_tready]
+set_output_delay -clock clk -max 7.862 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -2.395 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # gate, north
-set_input_delay -clock clk -max 12.294 [get_ports gate_strobe]
-set_input_delay -clock clk -min 2.046 [get_ports gate_strobe]
-set_output_delay -clock clk -max 7.954 [get_ports gate_pulse]
-set_output_delay -clock clk -min -2.294 [get_ports gate_pulse]
+set_input_delay -clock clk -max 12.395 [get_ports gate_strobe]
+set_input_delay -clock clk -min 2.138 [get_ports gate_strobe]
+set_output_delay -clock clk -max 7.862 [get_ports gate_pulse]
+set_output_delay -clock clk -min -2.395 [get_ports gate_pulse]
 
 # AHB-Lite, north, on hclk
-set_input_delay -clock hclk -max 11.246 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay -clock hclk -min 1.115 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay -clock hclk -max 8.885 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
-set_output_delay -clock hclk -min -1.246 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay -clock hclk -max 11.231 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_input_delay -clock hclk -min 1.101 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_output_delay -clock hclk -max 8.899 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_output_delay -clock hclk -min -1.231 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 
 # scan chains 0 to 19 on clk (slices and top), chain 20 on hclk
-set_input_delay -clock clk -max 12.294 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set_input_delay -clock clk -min 2.046 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set_output_delay -clock clk -max 7.954 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay -clock clk -min -2.294 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_input_delay -clock hclk -max 11.246 [get_ports {scan_in[20]}]
-set_input_delay -clock hclk -min 1.115 [get_ports {scan_in[20]}]
-set_output_delay -clock hclk -max 8.885 [get_ports {scan_out[20]}]
-set_output_delay -clock hclk -min -1.246 [get_ports {scan_out[20]}]
+set_input_delay -clock clk -max 12.395 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay -clock clk -min 2.138 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set_output_delay -clock clk -max 7.862 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay -clock clk -min -2.395 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay -clock hclk -max 11.231 [get_ports {scan_in[20]}]
+set_input_delay -clock hclk -min 1.101 [get_ports {scan_in[20]}]
+set_output_delay -clock hclk -max 8.899 [get_ports {scan_out[20]}]
+set_output_delay -clock hclk -min -1.231 [get_ports {scan_out[20]}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -77,10 +77,10 @@ set_max_delay 9.6 -ignore_clock_latency -from [get_ports pwr_good]
 # no hold on an asynchronous input
 set_false_path -hold -from [get_ports pwr_good]
 
-# rst_n and hresetn assert asynchronously, and each reaches the other clock's
-# half of every crossing through a synchronizer, so their wires are bounded
-# like pwr_good. hresetn also clears the hclk registers directly, and the
-# bound keeps its release well inside one hclk period.
+# rst_n and hresetn assert asynchronously. rst_n reaches the reset synchronizer
+# and the power-fail flag, and hresetn clears the hclk registers directly, so
+# their wires are bounded like pwr_good, and the bound keeps the release of
+# hresetn well inside one hclk period.
 set_max_delay 9.6 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # no hold on an asynchronous reset input
 set_false_path -hold -from [get_ports {rst_n hresetn}]

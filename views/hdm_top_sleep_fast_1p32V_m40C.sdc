@@ -20,32 +20,32 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-# clk reaches the registers 2.046 ns early and 2.294 ns late, which the port delays below include
-# hclk reaches the registers 1.115 ns early and 1.246 ns late, which the port delays below include
+# clk reaches the registers 2.138 ns early and 2.395 ns late, which the port delays below include
+# hclk reaches the registers 1.101 ns early and 1.231 ns late, which the port delays below include
 
 # spectra, west
-set_input_delay -clock clk -max 6.094 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -min 2.046 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_output_delay -clock clk -max 1.754 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -2.294 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 6.195 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -min 2.138 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay -clock clk -max 1.662 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -2.395 [get_ports s_axis_tready]
 
 # results, east
-set_input_delay -clock clk -max 6.594 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 2.046 [get_ports m_axis_tready]
-set_output_delay -clock clk -max 2.254 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -2.294 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock clk -max 6.695 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 2.138 [get_ports m_axis_tready]
+set_output_delay -clock clk -max 2.162 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -2.395 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # gate, north
-set_input_delay -clock clk -max 6.094 [get_ports gate_strobe]
-set_input_delay -clock clk -min 2.046 [get_ports gate_strobe]
-set_output_delay -clock clk -max 1.354 [get_ports gate_pulse]
-set_output_delay -clock clk -min -2.294 [get_ports gate_pulse]
+set_input_delay -clock clk -max 6.195 [get_ports gate_strobe]
+set_input_delay -clock clk -min 2.138 [get_ports gate_strobe]
+set_output_delay -clock clk -max 1.262 [get_ports gate_pulse]
+set_output_delay -clock clk -min -2.395 [get_ports gate_pulse]
 
 # AHB-Lite, north, on hclk
-set_input_delay -clock hclk -max 11.246 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay -clock hclk -min 1.115 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay -clock hclk -max 8.885 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
-set_output_delay -clock hclk -min -1.246 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay -clock hclk -max 11.231 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_input_delay -clock hclk -min 1.101 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_output_delay -clock hclk -max 8.899 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_output_delay -clock hclk -min -1.231 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 
 # scan chains 0 to 19 on clk (slices and top), chain 20 on hclk
 # With scan_en low the scan ports carry nothing that the tester reads,
@@ -84,10 +84,10 @@ set_max_delay 9.6 -ignore_clock_latency -from [get_ports pwr_good]
 # no hold on an asynchronous input
 set_false_path -hold -from [get_ports pwr_good]
 
-# rst_n and hresetn assert asynchronously, and each reaches the other clock's
-# half of every crossing through a synchronizer, so their wires are bounded
-# like pwr_good. hresetn also clears the hclk registers directly, and the
-# bound keeps its release well inside one hclk period.
+# rst_n and hresetn assert asynchronously. rst_n reaches the reset synchronizer
+# and the power-fail flag, and hresetn clears the hclk registers directly, so
+# their wires are bounded like pwr_good, and the bound keeps the release of
+# hresetn well inside one hclk period.
 set_max_delay 9.6 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # no hold on an asynchronous reset input
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -20,32 +20,32 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-# clk reaches the registers 5.089 ns early and 5.683 ns late, which the port delays below include
-# hclk reaches the registers 2.960 ns early and 3.300 ns late, which the port delays below include
+# clk reaches the registers 5.284 ns early and 5.897 ns late, which the port delays below include
+# hclk reaches the registers 2.910 ns early and 3.243 ns late, which the port delays below include
 
 # spectra, west
-set_input_delay -clock clk -max 9.483 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -min 5.089 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_output_delay -clock clk -max -1.289 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -5.683 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 9.697 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -min 5.284 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay -clock clk -max -1.484 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -5.897 [get_ports s_axis_tready]
 
 # results, east
-set_input_delay -clock clk -max 9.983 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 5.089 [get_ports m_axis_tready]
-set_output_delay -clock clk -max -0.789 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -5.683 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock clk -max 10.197 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 5.284 [get_ports m_axis_tready]
+set_output_delay -clock clk -max -0.984 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -5.897 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
 # gate, north
-set_input_delay -clock clk -max 9.483 [get_ports gate_strobe]
-set_input_delay -clock clk -min 5.089 [get_ports gate_strobe]
-set_output_delay -clock clk -max -1.689 [get_ports gate_pulse]
-set_output_delay -clock clk -min -5.683 [get_ports gate_pulse]
+set_input_delay -clock clk -max 9.697 [get_ports gate_strobe]
+set_input_delay -clock clk -min 5.284 [get_ports gate_strobe]
+set_output_delay -clock clk -max -1.884 [get_ports gate_pulse]
+set_output_delay -clock clk -min -5.897 [get_ports gate_pulse]
 
 # AHB-Lite, north, on hclk
-set_input_delay -clock hclk -max 13.300 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay -clock hclk -min 2.960 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay -clock hclk -max 7.040 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
-set_output_delay -clock hclk -min -3.300 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay -clock hclk -max 13.243 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_input_delay -clock hclk -min 2.910 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set_output_delay -clock hclk -max 7.090 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_output_delay -clock hclk -min -3.243 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
 
 # scan chains 0 to 19 on clk (slices and top), chain 20 on hclk
 # With scan_en low the scan ports carry nothing that the tester reads,
@@ -84,10 +84,10 @@ set_max_delay 9.6 -ignore_clock_latency -from [get_ports pwr_good]
 # no hold on an asynchronous input
 set_false_path -hold -from [get_ports pwr_good]
 
-# rst_n and hresetn assert asynchronously, and each reaches the other clock's
-# half of every crossing through a synchronizer, so their wires are bounded
-# like pwr_good. hresetn also clears the hclk registers directly, and the
-# bound keeps its release well inside one hclk period.
+# rst_n and hresetn assert asynchronously. rst_n reaches the reset synchronizer
+# and the power-fail flag, and hresetn clears the hclk registers directly, so
+# their wires are bounded like pwr_good, and the bound keeps the release of
+# hresetn well inside one hclk period.
 set_max_delay 9.6 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # no hold on an asynchronous reset input
 set_false_path -hold -from [get_ports {rst_n hresetn}]
