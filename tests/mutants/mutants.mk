@@ -10,7 +10,8 @@ MUTANTS_CAUGHT := \
 	top_scan_release_high:top:slice_pins_off \
 	top_bist_men_leave:fault:bist \
 	top_power_enable_no_reset:top:power_ctrl_sequence \
-	top_fail_flag_no_hold:top:power_ctrl_sequence,power_ctrl_armed
+	top_fail_flag_no_hold:top:power_ctrl_sequence,power_ctrl_armed \
+	top_held_load_inverted:top:reset_race_sweep,reset_race_phase
 
 # mutants that no port shows, each with its reason; each is run, must pass its
 # bench and is reported as a listed survivor

@@ -409,6 +409,9 @@ module tb_reset_race;
       end
     end
     done_at = $realtime;
+
+    // outside its data phase the write data is free, so it changes at once
+    ahb_wdata = ~wdata;
     #1;
   endtask
 
