@@ -439,12 +439,11 @@ between two of its cells within 250 um. A clock net that is still over the
 noise margin once routed takes a fourth-size repeater that drives all its
 loads, or a copy of its driver that takes its far loads, and never a larger
 driver, which would break the rule. No clock net of either level
-carries a non-default rule. The trees of release 1.4 were built before this
-rule, and 19 of the slice's and 11 of the top's tree nets are over it. In
-release 1.5 no tree net of either level is over it: the worst carries
-0.287 mA in the slice and 0.254 mA at the top, against 0.40 mA for one cut.
-The slice's registers sit 3.1 to 3.5 ns behind its ``clk`` pin at the slow
-corner (1.2 to 1.4 ns at the fast one), and its SRAMs 2.5 to 3.4 ns. A
+carries a non-default rule. In release 1.6 one slice tree net is over the
+rule: ``clock_copy_net_119``, a copy of a clock driver that the noise pass
+made for far loads, carries 0.417 mA through one Via1 cut. No top net is
+over it (worst 0.137 mA). The slice's registers sit 3.35 to 3.96 ns behind
+its ``clk`` pin at the slow corner. A
 chip-level tree that drives a slice's ``clk`` should keep to the same rule. ``make em-clock`` judges every tree net of both
 levels against it.
 
@@ -476,7 +475,7 @@ is timed twice in the router: once plain, and once with its crosstalk term
 alone, at the slow corner for setup and the fast corner for hold. Late edges
 count only neighbours whose timing windows overlap them, and early edges
 count every neighbour as switching the same way at the worst moment. Every
-path of release 1.4 meets with crosstalk:
+path of release 1.6 meets with crosstalk:
 
 .. list-table::
    :header-rows: 1
@@ -485,18 +484,19 @@ path of release 1.4 meets with crosstalk:
      - Setup, slow, plain / with crosstalk (ns)
      - Hold, fast, plain / with crosstalk (ns)
    * - ``hdm_slice``
-     - +1.583 / +0.195
-     - +0.093 / +0.046
+     - +1.046 / +0.480
+     - +0.084 / +0.053
    * - ``hdm_top``
-     - +1.717 / +0.659
-     - +0.120 / +0.103
+     - +0.817 / +0.292
+     - +0.056 / +0.023
    * - flat
-     - +1.583 / +0.405
-     - +0.093 / +0.037
+     - +0.713 / +0.226
+     - +0.058 / +0.025
 
 The timing models and the hand-off parasitics carry no crosstalk. The
-largest deltas lie on the last wires to the output ports (up to 1.27 ns on
-``ahb_rdata`` at the top and 1.00 ns on ``res_data`` in the slice), so a chip
+largest deltas lie on the last wires to the output ports (up to 0.90 ns on
+``ahb_resp`` and ``ahb_rdata`` at the top and 1.07 ns on ``res_data`` in the
+slice), so a chip
 that routes its own wires beside these pins must time its side of them with
 crosstalk as well.
 
@@ -508,10 +508,9 @@ and its aggressors' couplings and fastest slews at the fast corner, all
 aggressors switching together. Nets of the victim's own tree and tie nets are
 not counted as aggressors. The margin is 0.30 of the supply, from the
 library's 50% threshold less 0.1 for the droop that the decap allows and 0.1
-for the error of the model. No glitch was simulated. In release 1.4 no reset,
-clock, clamp-enable, power-good or gate-output net is over the margin (worst
-0.281, on ``hresetn`` at the top); three scan-enable nets inside the slice are
-at 0.310 to 0.327. The chip should keep its own wires off the block's reset,
+for the error of the model. No glitch was simulated. In release 1.6 no net of
+any judged class is over the margin at either level (worst 0.288, on ``hclk``
+at the top's pin). The chip should keep its own wires off the block's reset,
 clock and clamp pins, and drive ``rst_n``, ``hresetn``, ``scan_en`` and
 ``pwr_good`` with at least a ``sg13g2_buf_4`` or its equal, as the block's
 constraints assume.
@@ -532,22 +531,20 @@ tap's whole current entered one 10 um TopMetal2 strap:
      - Tap current, most
      - Worst use of a limit
    * - ``VDD``
-     - 7.2 mA
-     - 10.6% (Metal1 rails)
+     - 7.6 mA
+     - 13.4% (Metal1 at cell pins)
    * - ``VDD_SW``
-     - 40.0 mA
-     - 25.0% (tap), 13.3% inside the slice
+     - 41.3 mA
+     - 25.8% (tap)
    * - ``VSS``
-     - 71.9 mA
-     - 45.0% (tap), 16.6% inside the slice
+     - 74.2 mA
+     - 46.4% (tap), 22.2% inside the slice
 
 The kit's limits hold at 105 C. At the 125 C corner about half the current
 gives the same lifetime (assumed constants, not the kit's), and every use
 stays under 50%. A chip grid that feeds a tap must carry that tap's current
-within its own limits. The clock trunks' RMS current, held to the DC limit
-of their metal and of one via cut as the team's own rule, is over that rule
-on the slice's ``clock_root`` (0.76 mA) and the top's ``clknet_1_0_0_hclk``
-(0.43 mA). The kit gives no RMS limit.
+within its own limits. The kit gives no RMS limit for the clock nets; the
+team's own rule is described under Clock wiring.
 
 Obligations of the chip
 -----------------------
@@ -571,8 +568,8 @@ The block leaves these to the chip, and its sign-off does not cover them:
 Sign-off figures
 ----------------
 
-The figures of release 1.5 come from one ``make signoff`` from a clean
-checkout of commit ca4d45b, on the kit's views, whose whole and release
+The figures of release 1.6 come from one ``make signoff`` from a clean
+checkout of commit 4f3b6b2, on the kit's views, whose whole and release
 sign-off runs passed at both levels. The release notes list the rest.
 
 .. list-table::
@@ -582,29 +579,29 @@ sign-off runs passed at both levels. The release notes list the rest.
      - ``hdm_slice``
      - ``hdm_top``
    * - Setup slack, slow corner (ns)
-     - +1.106
-     - +1.000
+     - +1.047
+     - +0.817
    * - Hold slack, fast corner (ns)
-     - +0.097
-     - +0.108
+     - +0.084
+     - +0.118
    * - Flat timing, worst setup and hold (ns)
      - 
-     - +0.909 slow, +0.095 fast
+     - +0.713 slow, +0.058 fast
    * - Setup and hold with crosstalk (ns)
-     - +0.255, +0.071
-     - +0.506, +0.058 (flat +0.323, +0.028)
+     - +0.480, +0.053
+     - +0.292, +0.023 (flat +0.226, +0.025)
    * - Static IR drop
-     - ``VDD_SW`` 0.110%, ``VSS`` 0.091%
-     - ``VDD`` 0.146%, ``VDD_SW`` 0.414%, ``VSS`` 0.359%
+     - ``VDD_SW`` 0.094%, ``VSS`` 0.138%
+     - ``VDD`` 0.157%, ``VDD_SW`` 0.410%, ``VSS`` 0.355%
    * - Power in the transform window (mW)
-     - 54.3
-     - 238.4 with the slices
+     - 53.7
+     - 236.8 with the slices
    * - Decap (estimate)
      - 3.52 nF on ``VDD_SW``
      - 1.41 nF on ``VDD``
    * - Clock-pin slew, typical (ps)
      - 88
-     - 83
+     - 77
    * - Clock latency at the registers, slow corner (ns)
-     - 3.08 to 3.53
-     - 5.58 to 5.88 (``clk``), 3.29 to 3.31 (``hclk``)
+     - 3.35 to 3.96
+     - 5.83 to 5.98 (``clk``), 3.23 to 3.25 (``hclk``)

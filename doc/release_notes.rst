@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 repairs four defects of the release 1.5 RTL and lays out both
+levels again. A ``pwr_good`` pulse shorter than a clock period could let the
+clamp enable fall for one cycle, a clear after an abort dropped the BIST
+result, ``STATUS.PRIMING`` read 1 for one cycle after the last kept strobe,
+and a reset of one clock domain alone cleared the far half of the register
+crossing asynchronously. The interface document and the specification close
+sixteen gaps and describe the register block as built. The figures come from
+one ``make signoff`` from a clean checkout of commit 4f3b6b2 with an empty
+build folder at ``THREADS=4`` (38 minutes), and ``signoff run --release``
+passed at both levels on that build (run record Release 1.6).
+
+Signed off in 1.6
+~~~~~~~~~~~~~~~~~
+
+* Whole and release sign-off runs: SIGNOFF PASS at both levels, 31 checks
+  each in the whole runs. Setup +1.047 ns in the slice and +0.817 ns at the
+  top, hold +0.084 and +0.118 ns; DRC 0 and LVS clean at both levels.
+
+The project's own checks on the same build:
+
+* Crosstalk timing: slice +0.480 / +0.053 ns, top +0.292 / +0.023 ns, flat
+  +0.226 / +0.025 ns (setup slow / hold fast).
+* Noise: no reset, clock, scan-enable, clamp-enable, power-good or
+  gate-output net over 0.30 of the supply at either level (worst 0.288, the
+  top's ``hclk`` at its pin).
+* Grid current density: every piece within its limit (worst 46.4%, the top's
+  VSS tap).
+* Flat timing, the stricter antenna deck, the netlist checks and the
+  hand-off checks pass; the top's timing model lies within 13 ps of its flat
+  timing.
+
+Changes against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The power-fail flag is a chain of five stages, released only after the
+  power controller holds the clamps itself in every armed state.
+* Only the clear that ends a BIST run raises ``bist_done``, so
+  ``BIST_RESULT`` holds across aborts until the next ``BIST``.
+* ``STATUS.PRIMING`` needs the gate's run active; the cycle after the last
+  kept strobe counts as ``ACQUIRING``.
+* Each half of the register crossing is reset by its own domain's reset
+  alone and clears its toggle at its own edges while the far half's live
+  flag is low. A register access takes 8 ``hclk`` cycles (6 in release 1.5).
+* The slice's crosstalk repair buffers slow drivers on paths short of its
+  margin; the top keeps more hold on its ``clk`` outputs and at the slices'
+  clock pins, and drives every output from a fourth-size buffer at the pin.
+* New benches: the whole top around a short power failure, across aborts and
+  through an acquisition, and each reset alone raced against every cycle of
+  register accesses.
+
+Open in 1.6
+~~~~~~~~~~~
+
+Nothing is listed as pending. The README's Closed and open lists what is
+open beyond the sign-off command, among them one slice clock net 4% over the
+team's current rule, the top's 2,645 hold cells and the slice's clock skew of
+606 ps.
+
 Release 1.5
 -----------
 

@@ -510,6 +510,66 @@ markers where no sign-off ran. Records of the runs are in the files named.
      - 
      - 
      - power_split.rst, release_1_5.rst
+   * - both
+     - working build of the repaired RTL (commit 8bdade8 and the fixes after it), first layout
+     - plain checks pass; setup with crosstalk -0.255 in the slice (MBIST paths of banks 0 and 3), flat hold with crosstalk -0.028 on the m_axis_tdata outputs
+     - +1.047, +0.805 (-0.255, +0.335 with crosstalk)
+     - 
+     - +0.084, +0.119 (+0.053, +0.085 with crosstalk)
+     - 0, 0
+     - 
+     - 
+     - release_1_6.rst
+   * - slice
+     - trials of the crosstalk repair on the routed slice: price of period 20, high effort, single-cell steps, sizing alone, a 0.6 ns slew limit, buffers for slow drivers
+     - the repair's own reading -0.049 for the first four, -1.888 with the slew limit, +0.492 with eight buffers for drivers slower than 0.5 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_6.rst
+   * - both
+     - working builds with the slow-driver buffers, 0.2 ns more output hold, port drivers and the slices' clock-pin uncertainty
+     - slice +0.480 with crosstalk; flat hold with crosstalk -0.062 into slice 3 before the clock-pin uncertainty, +0.043 after; check-views 40 ps off before the port drivers, 13 ps after
+     - 
+     - 
+     - 
+     - 0, 0
+     - 
+     - 
+     - release_1_6.rst
+   * - both
+     - release 1.6 build, clean checkout of 4f3b6b2 (make signoff, then signoff run --release at both levels)
+     - whole and release sign-off PASS at both levels; crosstalk, noise and grid checks pass; one slice clock net 4% over the team's current rule; 38 minutes
+     - +1.047, +0.817 (+0.480, +0.292 with crosstalk)
+     - 0
+     - +0.084, +0.118 (+0.053, +0.023 with crosstalk)
+     - 0, 0
+     - 0, 0
+     - 54.71%, 81.51%
+     - release_1_6.rst, slice/signoff_hdm_slice.txt, top/signoff_hdm_top.txt, release.txt
+   * - top
+     - drc with the kit's extra rules on the release 1.6 GDS (make top-extra-drc)
+     - drc PASS, 862 rules, 0 markers, 1,689 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_1_6.rst
+   * - slice
+     - 12 instead of 8 passes of the clock rule, in a build of its own
+     - clock_tap_logic 0.475 mA (119% of one Via1 cut); dropped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - release_1_6.rst
 
 The slice's detailed routing of the earlier runs started from 189 tracks of
 global-route overflow in the corners of the outer banks' pin channels. Since
