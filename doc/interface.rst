@@ -45,7 +45,7 @@ What each reset does alone:
   registers ``PERIODS`` and ``GATE_WIDTH`` return to their reset values. The
   AHB-Lite port keeps working: an access whose address phase falls while the
   ``clk`` domain is in reset gets an ERROR response and has no effect. For an
-  access that starts in the first six ``hclk`` cycles after ``rst_n`` rises,
+  access that starts in the first eight ``hclk`` cycles after ``rst_n`` rises,
   the order is free: it either gets ERROR and has no effect, or completes with
   OKAY and takes effect. Later accesses complete normally.
 * ``hresetn`` clears the AHB-Lite interface and the ``hclk`` half of each

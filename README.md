@@ -237,8 +237,12 @@ Open, and not signed off beyond what the command judges:
 * The metal-only change trial (`make eco-trial-*`, `flow/eco_trial`) ran on the release 1.5
   databases at commit a820ff8 and was not repeated for release 1.6; its default spare
   distances were chosen on those databases.
-* Power by group (`make power-split`) was last run on release 1.5
-  (`runs/power_split.rst`).
+* Power by group (`make power-split`, `runs/power_split.rst`) was last run on release 1.5.
+  On the release 1.6 build, `make power-accumulation` stopped at its own window check: the
+  probe run drives the first kept beat at 102,771.000 ns, 0.152 ns before the window that
+  the sign-off run's log gives, where the check wants the window to open within the cycle
+  before that beat. The cause was not traced, and `signoff/hdm_top_accumulation.toml`,
+  which that target generates, still holds the release 1.5 crossing entries.
 * Mutants that survive the bench: at the slice the BIST comparator stuck off (two) and two in
   the readout's pacing, at the top `sts_sat` and `input_enable` without reset, `scan_release`
   stuck at 1, the `LEAVE` state's `bist_men`, the crossing's acknowledge synchronizer read
@@ -274,7 +278,8 @@ the planted mutants, the BIST fault bench, and the sign-off
 command's lock, design, bench and mutant checks at both levels. It then takes the slice
 through global placement with its equivalence proof and floorplan check, places the top on
 the slice's views with its own floorplan check, and runs the early constraint check at both
-levels. @CI_TIME@ `make unit` alone takes under four minutes on four cores.
+levels. On a clean clone of commit 324c509 it took 14 minutes on this machine with an empty
+HOME. `make unit` alone takes under four minutes on four cores.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole sign-off of each
 level, the decap checks of both layouts, flat timing, the stricter antenna deck and the
