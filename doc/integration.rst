@@ -440,8 +440,8 @@ noise margin once routed takes a fourth-size repeater that drives all its
 loads, or a copy of its driver that takes its far loads, and never a larger
 driver, which would break the rule. No clock net of either level
 carries a non-default rule. In release 1.6 one slice tree net is over the
-rule: ``clock_copy_net_119``, a copy of a clock driver that the noise pass
-made for far loads, carries 0.417 mA through one Via1 cut. No top net is
+rule: ``clock_copy_net_119``, a driver copy that the clock rule made at the
+clock tree stage, carries 0.417 mA through one Via1 cut. No top net is
 over it (worst 0.137 mA). The slice's registers sit 3.35 to 3.96 ns behind
 its ``clk`` pin at the slow corner. A
 chip-level tree that drives a slice's ``clk`` should keep to the same rule. ``make em-clock`` judges every tree net of both

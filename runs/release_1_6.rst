@@ -297,6 +297,8 @@ power-split power-accumulation`` was started on the release build and
 stopped at its window check (``power_window: FAIL ... the first kept beat
 is driven at 102771.000 ns, the window starts at 102771.152 ns``); the cause
 was not traced. The clock
-current of ``clock_copy_net_119`` is over the team's rule; a trial with 12
+current of ``clock_copy_net_119``, a driver copy made by the slice's clock
+rule, whose eight passes ended with it at 0.392 mA by the placement's
+estimate, is over the team's rule; a trial with 12
 instead of 8 passes of the slice's clock rule, in a build of its own, put
 ``clock_tap_logic`` at 0.475 mA (119%) instead, and was dropped.

@@ -199,10 +199,11 @@ waivers name only the registers their reasons cover. No item is listed as pendin
 Open, and not signed off beyond what the command judges:
 
 * Clock current. One slice clock net, `clock_copy_net_119`, carries 0.417 mA of RMS current
-  through a single Via1 cut, 4% over the team's rule of 0.40 mA; the net is a copy of a
-  clock driver that the noise pass made for far loads (116 fF). `make em` reports the rule
-  without failing on it, and the noise pass does not check the current of the copies that it
-  makes. No top clock net is over the rule (worst 0.137 mA).
+  through a single Via1 cut, 4% over the team's rule of 0.40 mA. The net (116 fF, driving
+  two further copies) is a driver copy that the slice's clock rule made at the clock tree
+  stage, and the rule's eight passes ended with it at 0.392 mA by the placement's estimate,
+  against an aim of 0.22 mA. `make em` reports the rule without failing on it. No top clock
+  net is over the rule (worst 0.137 mA).
 * The reset-domain crossings are checked by the reset race bench, in zero-delay simulation,
   by watching that no signal which the other domain's registers load changes at a reset's
   fall. The sign-off command does not judge reset-domain crossings, and the narrowed
